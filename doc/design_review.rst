@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and saw only the
+requirements and the plan. A second set of cases came from a later reading of the plan and the
+requirements. Each row gives the failing case, its severity, what we changed, and the bench run or
+flow run that covers it. Bench runs are named as in the testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Two I_16x16 MBs without residual in a row. The MB-layer contexts of the first are still being
+       written back while the second fills the same words, so its ``mb_type`` decodes from stale states.
+     - serious
+     - A fill of a word with a pending write-back takes that set's contexts from the set being written
+       back; a group that follows itself keeps its set.
+     - ``slices`` (back-to-back I_16x16 MBs without residual)
+   * - R2
+     - A picture in two slices. The cache fill for the second slice's first MB holds the first slice's
+       adapted states after the banks were initialized again.
+     - serious
+     - A slice packet invalidates both cache sets, and the first fill waits for initialization.
+     - ``slices`` (slices with different SliceQP)
+   * - R3
+     - MBs alternating between 60 and 352 bits cost 432 cycles per MB if parsing and reconstruction
+       are budgeted by their separate means.
+     - serious
+     - The budget is the mean of the larger of parsing MB *n* and reconstructing MB *n* - 1;
+       reconstruction is held to 200 cycles per MB, parsing to 1.6 cycles a bit.
+     - ``sustained`` (figure ``cycles_per_mb``)
+   * - R4
+     - A registered ``out_ready`` sends a word twice, or loses one, when ready changes.
+     - serious
+     - ``out_ready`` drives the output registers' load enable directly, with a skid buffer towards
+       reconstruction; its path has 595 ps.
+     - ``backpressure``, and the ``out_*`` port budget in sign-off timing
+   * - R5
+     - A scaling-list load or the next slice's QP offsets overtake the last MB still in
+       reconstruction.
+     - serious
+     - Table and list loads wait for the output to drain; each MB carries its own QPs and transform
+       size.
+     - ``config`` (two pictures with new lists and offsets)
+   * - R6
+     - More than four reconstruction lanes cannot be fed by the four-level buffer word.
+     - minor
+     - ``RECON_LANES`` is 2, 4 or 8; above four only the intra neighbour wait shortens.
+     - trial synthesis record in ``runs/``
+   * - R7
+     - A gated configuration register whose gate is off during reset keeps its old value.
+     - serious
+     - Every clock gate's enable is the load enable or the synchronized reset.
+     - ``core_reset`` (status read after reset), and the four-state reset simulation
+   * - R8
+     - A status request and a configuration packet after a failing slice are thrown away with it.
+     - serious
+     - An error ends only the current slice packet; the next packet of any type acts.
+     - ``errors``
+   * - R9
+     - A length one word short turns a payload word into a header, and framing is lost for good.
+     - serious
+     - Start-code headers, emulation prevention on every payload, a search for the next header after an
+       error or a core reset, and a start code inside a payload ends the packet.
+     - ``errors`` (wrong lengths), ``core_reset`` (reset in mid-packet)
+   * - R10
+     - A slice failing at MB 500 of 480 to 959 drops 460 MBs, and later slices land in the wrong place.
+     - serious
+     - Concealed MBs fill up to the slice's end or the end of the picture; the status word counts them.
+     - ``errors`` (MB count of every picture, concealment count)
+   * - R11
+     - A port gate that falls part-way through a cycle lets a handshake complete on the reset edge.
+     - serious
+     - Both synchronizers assert and release on their clock; the ports close at the first edge at which
+       the logic takes reset.
+     - ``core_reset`` and ``fab_reset`` (first-cycle access after release)
+   * - R12
+     - With every level coded, the virus loads the engine and leaves reconstruction idle.
+     - serious
+     - Level sizes and the share of coded blocks are tuned within the recipe until both are busy; the
+       bench prints both busy shares.
+     - ``virus``, and sign-off's power and IR checks
+   * - R13
+     - A cell limit of 100,000 lets synthesis reach 150,000.
+     - serious as raised
+     - Not adopted: the limit is a ceiling at twice the estimate. The size is held by the count at each
+       synthesis and by ``RECON_LANES``, and the README reports it.
+     - synthesis records in ``runs/``
+   * - R14
+     - A 64-entry cache cannot fill the next group while the current one decodes (chroma AC then the
+       next MB layer need 75 contexts).
+     - minor
+     - Two cache sets of 64.
+     - ``sustained``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A one-slice picture fails at MB 100 and a status request follows. Concealment waits for the next
+       slice to learn where to stop, and the status request waits for the output to drain, so the
+       block hangs.
+     - serious
+     - The slice fields carry ``end_mb``; after an error the parser conceals up to it at once.
+     - ``errors`` (corrupt slice followed by a status request)
+   * - S2
+     - Word 50 of the context banks holds ``transform_size_8x8_flag`` contexts and 8x8 significance
+       contexts. A word-wide bypass from the set being written back restores a stale state of context
+       400.
+     - serious
+     - The bypass works per context: only the contexts of the written-back set's own group come from
+       that set.
+     - engine unit test; bench case still to be added (see README)
+   * - S3
+     - A legal 10-bit Intra 16x16 stream with a DC level of 59,802 is saturated at 16 bits and decodes a
+       white MB as grey.
+     - serious
+     - Luma and chroma DC levels are kept at 18 bits. AC levels stay at 16 bits; the standard allows
+       larger ones only with scaling weights far below flat at QP'Y below 6, and this remains a listed
+       limit.
+     - ``errors`` (saturation case); the DC case itself still to be added (see README)
+   * - S4
+     - A damaged slice runs past its end undetected and is taken for the start of a new picture.
+     - serious
+     - Reaching ``end_mb`` without ``end_of_slice_flag`` is an error; the parser stops there.
+     - ``errors`` (slice overrunning its end)
+   * - S5
+     - After a core reset the source resumes with slices, and the block decodes them with default
+       picture sizes.
+     - serious
+     - After a core reset, slices are skipped with a status bit until a picture configuration
+       arrives; the host resends scaling lists.
+     - ``core_reset``
+   * - S6
+     - The last slice field byte is 00 and the copied data begins 00 03, so the block removes a real
+       0x03.
+     - serious
+     - The slice fields end with the fixed marker byte 0xA5.
+     - model self-test of escaping; bench case still to be added (see README)

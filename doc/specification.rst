@@ -1,0 +1,266 @@
+Galah-CABAC specification
+=========================
+
+Galah-CABAC decodes one H.264 High 4:2:2 Intra stream coded with CABAC and reconstructs its samples.
+It sits in a professional camera and editing SoC that carries two such streams, one per playback
+channel, and one copy of the block serves each. The block is one flat ASAP7 design, ``galah_cabac``, of
+about 50,000 cells and ten SRAM macros, clocked at 800 MHz. A 272-bit DMA bus of the SoC passes through
+it on its own 1 GHz clock.
+
+The ports, packet formats, status word and output order are given in the interface note
+(*Galah-CABAC interface*). This note covers the design behind them.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - clock
+     - period
+     - clocks
+   * - ``core_clk``
+     - 1.25 ns
+     - all decoding logic, the memory BIST, all ten macros (both ports of the context banks)
+   * - ``fab_clk``
+     - 1.0 ns
+     - the DMA pipeline only, asynchronous to ``core_clk``
+
+No functional signal crosses between the two clocks, so the block needs no data synchronizer. Each
+reset pin passes through its own two-flop synchronizer (``reset_sync``), whose output is the synchronous
+reset of every other flop in that domain. ASAP7 scan flops have no asynchronous reset, so the reset is
+synchronous throughout and the clock must run for at least four cycles during reset.
+
+Every register group of eight bits or more with a load enable sits behind an ICG cell in the
+``clock_gate`` wrapper. Its enable is the load enable or the synchronized reset, so gated registers take
+their reset (design review R7). The DMA stages load every cycle and are not gated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - mode
+     - pins
+     - behaviour
+   * - ``func``
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - normal operation
+   * - ``shift``
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - the tester drives both clocks in phase at 100 MHz; the reset pins drive the reset nets directly
+       and every macro's chip enable is held low
+
+Scan uses 16 balanced chains of ``SDFHx1`` flops, stitched by location, with a ``DLLx1`` lockup latch
+wherever a chain changes clock domain. The four synchronizer flops are not scanned.
+
+The core and fab resets act alone as the interface note states. The port gates on ``in_ready`` and
+``out_valid`` follow their registers, and both synchronizers assert on the clock, so the ports close at
+the first edge at which the logic behind them takes reset (R11).
+
+Units and pipeline
+------------------
+
+Data flows from the south edge to the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - unit
+     - modules
+     - job
+   * - stream front end
+     - ``stream_frontend``
+     - input register, packet framing and resynchronization, emulation-prevention removal, byte FIFO
+       and bit shifter, configuration and scaling-list registers, table loads, control packet order
+   * - syntax parser
+     - ``syntax_parser``, ``neighbor_syntax``
+     - MB-layer and residual state machines, binarization, context selection, left syntax registers,
+       top syntax line, concealment
+   * - arithmetic decoding engine
+     - ``arith_decoder``, ``context_store``
+     - range and offset loop, decision, bypass and terminate decoding, context cache, context
+       initialization
+   * - residual path
+     - ``dequant``, ``inverse_transform``
+     - level scaling with scaling lists, luma DC and 4:2:2 chroma DC transforms, 4x4 and 8x8 inverse
+       transforms
+   * - prediction
+     - ``intra_predictor``, ``recon_add_clip``, ``neighbor_lines``
+     - 4x4, 8x8 (with reference filtering), 16x16 and 8x16 chroma prediction, add and clip, left
+       neighbours in registers, top neighbours in the line macros
+   * - sample output
+     - ``sample_output``
+     - output registers, skid buffer, status collector and status words
+   * - DMA pipeline
+     - ``dma_pipeline``
+     - three 272-bit register stages on ``fab_clk``
+   * - memory BIST
+     - ``mbist_controller``
+     - March C- over all ten macros
+   * - wrappers
+     - ``sram_ctx_bank``, ``sram_256x64``, ``sram_128x64``, ``sram_256x128``, ``clock_gate``, ``reset_sync``
+     - one module for each macro type, the ICG cell and the synchronizer
+
+The parser and reconstruction run concurrently on the two coefficient buffers. The parser fills one
+buffer while the residual path reads the other, and each MB's record (position, kind, prediction
+modes, availability, QP'Y, QP'Cb, QP'Cr, transform size, coded flags and the 18-bit DC levels) travels
+beside its buffer. The residual path runs ahead of prediction through a short FIFO, so only
+prediction, add and clip wait for reconstructed neighbours.
+
+Arithmetic decoding loop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The range and offset update of a context-coded bin closes in one cycle and holds no memory read. Its
+path is the 4:1 select of rLPS by ``range[7:6]``, the 9-bit subtraction ``range - rLPS`` and the compare
+with the offset in parallel, and the renormalization shift of range and offset, which takes its new
+bits from the bit shifter's output register. The four rLPS candidates, the LPS shift amounts and both
+next states of the context are looked up a cycle ahead from the context's state. Two bypass bins are
+decoded a cycle by comparing the offset with one, two and three times the range.
+
+The contexts of the group being decoded (the MB layer, or the coded-block, significance, last and level
+contexts of one residual block category, at most 64) sit in a register cache of two sets. The next
+group fills one set while the current group decodes from the other, and a set is written back with the
+banks' write masks when its group ends. The banks are interleaved by word (bank = ctxIdx[3]), so a fill
+reads sixteen contexts a cycle. The rules for a fill that meets a pending write-back, and for a new
+slice, are in the interface note (R1, R2, second review S2).
+
+Memories
+--------
+
+Every macro sits behind a wrapper with a BIST port, and sign-off simulates them with the project's own
+behavioural models, which use the macros' Liberty pin names. The organisation of each macro is given
+in the interface note.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 8 14 52
+
+   * - macro
+     - count
+     - area (um2)
+     - use
+   * - ``fakeram_256x128``
+     - 4
+     - 1,404.5 each
+     - top-neighbour lines, a luma pair and a chroma pair
+   * - ``fakeram_256x64``
+     - 2
+     - 702.2 each
+     - context initialization table, top-MB syntax line
+   * - ``fakeram7_128x64``
+     - 2
+     - 361.2 each
+     - coefficient ping-pong buffers
+   * - ``fakeregfile_64x64``
+     - 2
+     - 234.1 each
+     - context banks
+
+The macros take 8,213 um2 together. Their views are typical only, so timing derates them by 10%.
+
+The context initialization table holds data that the host loads. The reference model and the bench use
+a table that the model generates within the standard's value ranges; it is not the standard's table.
+BIST overwrites every macro, so the host reloads the table after a BIST.
+
+Throughput budget
+-----------------
+
+At 2160p60 there are 240 x 135 x 60 = 1,944,000 MBs a second, so 800 MHz leaves 800e6 / 1.944e6 = 411
+cycles per MB. At 400 Mbit/s the average MB carries 400e6 / 1.944e6 = 206 bits.
+
+Two coefficient buffers let the parser run one MB ahead of reconstruction, so MB *n* costs the larger
+of parsing MB *n* and reconstructing MB *n* - 1. The budget is the mean of that larger figure, not the
+larger of the two means (R3).
+
+- Reconstruction needs 128 cycles per MB at four samples a cycle, plus the wait for each block's
+  reconstructed neighbours. We hold it to 200 cycles for every MB type.
+- The engine decodes about one context bin a cycle. We budget 1.6 cycles a bit for parsing, MB-layer
+  elements and group changes included, which is 330 cycles at 206 bits.
+
+The sustained bench run mixes small and large MBs at an average of at least 206 bits and reports the
+figure ``cycles_per_mb``, whose limit is 411. Above 390, the look-ahead second bin is the first remedy.
+
+Floorplan
+---------
+
+The core is a landscape rectangle of aspect 1.5 at 52% starting utilization, counting standard cells,
+taps and macros on the floorplan database after the scan flops are swapped in. The size follows from
+the first synthesis and is frozen at RTL freeze; the floorplan script derives it from the cell area.
+
+- North band: the four 84 um line macros stand on the north edge, two either side of the
+  reconstruction cluster, pins facing it. The cluster sits north of centre under the ``out_`` pins.
+- Middle: the two coefficient buffers sit between the parser and the residual path, pins facing the
+  residual path.
+- South band: the front end sits over the ``in_`` pins. The engine sits between the two context banks,
+  whose pins face it. The initialization table and the syntax line stand on the south edge beside the
+  parser.
+- DMA: its pins take the middle 60 um of the west and east edges. Stage 1 sits within 15 um of the west
+  edge, stage 2 near the centre and stage 3 within 15 um of the east edge. The bus runs on M4 and M6 and
+  may cross macros, which block only M1 to M4. No macro lies within 15 um of the west or east edge in
+  that band.
+- Macros are flush with the core edge or at least 14 um from it, because shorter rows get no taps.
+  Channels between macros are at least 10 um wide and carry soft blockages, or the macros abut.
+
+Power grid and IR drop
+----------------------
+
+Signals use M1 to M7; the power mesh uses M8 and M9. Below it are M1 and M2 rails and M5, M6 and M7
+straps, and the macros join through M4 to M5 macro grids.
+
+Bumps stand at a 50 um pitch in both directions, centred at (25 + 50 *i*, 25 + 50 *j*) um from the die
+origin, VDD where *i* + *j* is even and VSS elsewhere. Each bump feeds the M9 straps of its net under its
+16 by 16 um pad, and sign-off's power sources are exactly those points.
+
+The limit is a static drop of 3% per rail at 1.25 times power-virus power. Static drop is linear in
+current, so this equals 3 / 1.25 = 2.4% at the virus power that sign-off computes, which is the limit
+that sign-off applies. For IR analysis each macro draws 3.0 mW (256x128), 2.0 mW (256x64) or 1.2 mW
+(128x64 and 64x64). The drop concentrates in the transform and prediction cluster, where the clock
+buffers also crowd; each hot spot cleared by straps, vias or spread clock buffers has its own section
+in the grid script and an IR map before and after.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - budget
+   * - ``core_clk`` setup
+     - 1,250 - 30 ps uncertainty = 1,220 ps, with 5% derates at SS and 10% on the macros; a macro read
+       costs about 240 ps of it
+   * - ``core_clk`` hold
+     - 8 ps uncertainty, met at FF
+   * - stream input
+     - 560 ps input delay, so 1,250 - 560 - 30 = 660 ps from pin to the input register
+   * - ``in_ready``
+     - 560 ps output delay, so 660 ps from its register to the pin
+   * - sample output
+     - 625 ps output delay, so 595 ps from the output registers to the pins
+   * - ``out_ready``
+     - 625 ps input delay, so 595 ps to the load enable of the 67 output registers
+   * - DMA bus
+     - 400 ps input and output delay: 1,000 - 400 - 30 = 570 ps from the west pin to stage 1 and from
+       stage 3 to the east pin, and about 100 um a stage in between
+   * - scan shift
+     - 10 ns period, 4.0 ns input and output delay on ``scan_*``
+
+Port delays count from the mean clock arrival at the registers, and port registers sit within 5% of
+the period of that mean. The first synthesis is accepted when placed timing at SS, with scan flops,
+clock gates, derates and uncertainty, is within 5% of the period: a ``core_clk`` WNS of at least -62 ps
+and a ``fab_clk`` WNS of at least -50 ps.
+
+LVT is the first Vt flavour (flops and clock tree); SLVT is used for repair and is limited to 28% of the
+cells.
+
+Verification
+------------
+
+The Python reference model gives the expected output words of every bench case, bit for bit. The
+self-checking top-level testbench streams the model's cases and checks every output word, the picture
+and concealment counts, the reset behaviour of both domains and the DMA bus. One run is the sustained
+workload that measures ``cycles_per_mb``; another is the power virus whose activity sign-off uses for
+power and IR drop.

@@ -1,0 +1,23 @@
+// Behavioural model of the fakeram_256x64 macro with its Liberty pin names.
+module fakeram_256x64 (
+  input  wire clk,
+  input  wire ce_in,
+  input  wire we_in,
+  input  wire [7:0] addr_in,
+  input  wire [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] mem [0:255];
+
+  // A read returns the word before a write to it; with ce_in low the output holds.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
