@@ -22,8 +22,8 @@ First review
      - Two I_16x16 MBs without residual in a row. The MB-layer contexts of the first are still being
        written back while the second fills the same words, so its ``mb_type`` decodes from stale states.
      - serious
-     - A fill of a word with a pending write-back takes that set's contexts from the set being written
-       back; a group that follows itself keeps its set.
+     - A fill never reads a bank word before the write-back of that word has landed; a group that
+       follows itself keeps its set.
      - ``slices`` (back-to-back I_16x16 MBs without residual)
    * - R2
      - A picture in two slices. The cache fill for the second slice's first MB holds the first slice's
@@ -126,8 +126,9 @@ Second review
        contexts. A word-wide bypass from the set being written back restores a stale state of context
        400.
      - serious
-     - The bypass works per context: only the contexts of the written-back set's own group come from
-       that set.
+     - No word-wide bypass: a fill never reads a bank word while newer states of its contexts are in
+       a cache set. It trails the write-back of its own set row by row and waits for that of the
+       other set.
      - engine unit test; bench case still to be added (see README)
    * - S3
      - A legal 10-bit Intra 16x16 stream with a DC level of 59,802 is saturated at 16 bits and decodes a

@@ -201,7 +201,7 @@ zero bytes. The zero count starts afresh at the start of every payload. The sequ
      - 9 bytes of slice fields, then the ``slice_data()`` bytes copied from the NAL unit
    * - 0x03
      - context table load
-     - 8,192 bytes: for each ctxIdx from 0 to 1023, m then n, each a signed byte
+     - 2,048 bytes: for each ctxIdx from 0 to 1023, m then n, each a signed byte
    * - 0x04
      - scaling lists
      - 112 bytes: the intra Y, Cb and Cr 4x4 lists (16 bytes each) and the intra Y 8x8 list (64 bytes),
@@ -268,17 +268,29 @@ pictures, and then acts. A table load or scaling list load does not complete the
 to the MBs of later slice packets.
 
 A picture configuration whose sizes or depths are out of range, or whose payload is not 4 bytes, sets
-status bit 21 and leaves the configuration as it was. A table load that is not 8,192 bytes long, and a
+status bit 21 and leaves the configuration as it was. A table load that is not 2,048 bytes long, and a
 scaling list packet that is not 112 bytes long or holds a zero weight, set status bit 23. The table is
 written word by word as the packet arrives, and a complete load sets ``table_valid``. A faulty
 scaling list packet leaves the lists as they were.
+
+A control packet whose payload is cut short by a start code (status bit 17) acts as follows:
+
+- a picture configuration is not applied and sets no bit 21, but still completes the picture;
+- a scaling list packet leaves the lists as they were and also sets bit 23;
+- a table load keeps the words written before the cut, sets bit 23 and clears ``table_valid``;
+- a status request is answered with a status word.
+
+Only a status request whose one payload byte is exactly 0x01 asks for the activity word.
 
 Framing errors
 ~~~~~~~~~~~~~~
 
 The block expects H0 at a word boundary. A word that is not a valid H0, or an H1 whose top byte is not
 the complement of the type, sets status bit 16. The block then searches word by word for the next word
-whose upper three bytes are 00 00 01 and takes it as H0. The same search follows a core reset.
+whose upper three bytes are 00 00 01 and takes it as H0; after a bad H1 the search starts at that H1
+word. The same search follows a core reset, without an error bit.
+
+Inside a payload, 00 00 03 followed by a byte above 0x03 is also an emulation-prevention error.
 
 A word whose upper three bytes are 00 00 01 inside a payload ends that packet early with status bit 17
 and is taken as the next H0. This catches a length that is too long, or lost words. A slice cut short
@@ -300,15 +312,18 @@ When a slice packet passes its checks:
 A slice decoding error sets status bit 19. It is any of:
 
 - a syntax element outside the range that the standard allows (``mb_qp_delta``, an intra prediction
-  mode that needs an unavailable neighbour, a ``coeff_abs_level_minus1`` suffix longer than the standard
-  allows);
+  mode that needs an unavailable neighbour, more than 16 leading one bins in the Exp-Golomb suffix of
+  ``coeff_abs_level_minus1``);
 - ``end_of_slice_flag`` equal to 1 before ``end_mb``, or MB ``end_mb`` - 1 decoded without it;
-- the payload ending before ``end_of_slice_flag``;
-- a payload cut short by a start code.
+- a bit read beyond the end of the payload. A payload cut short by a start code or an
+  emulation-prevention error ends at its last good byte, and the slice fails only if decoding reads
+  past that byte, so the outcome does not depend on timing.
 
 On an error the MB being parsed and every later MB up to ``end_mb`` - 1 are concealed at once, without
-waiting for another packet, the rest of the payload is skipped, and ``pos`` becomes ``end_mb``. A damaged
-slice therefore never runs into the next one.
+waiting for another packet, the rest of the payload is skipped, and ``pos`` becomes ``end_mb``. An MB
+counts as complete before its ``end_of_slice_flag`` is decoded, so an error in that flag conceals from
+the next MB on, and an error at ``end_mb`` conceals nothing but still sets bit 19. A damaged slice
+therefore never runs into the next one.
 
 A concealed MB is predicted like an Intra 16x16 MB in DC mode, with the chroma DC prediction of the
 standard for each chroma 4x4 block, and has no residual. For a concealed MB the left, top, top-left
@@ -453,10 +468,14 @@ Where two requests can meet on one resource, the outcome is as follows.
 
 - Context bank read and write ports: a read of the word that is written in the same cycle is
   undefined in the macro. The context store never issues one, and the macro model returns X for it.
-- Context cache fill against write-back: a fill of a bank word whose write-back is still pending takes
-  from the cache set being written back only the contexts that belong to that set's group, and the
-  other contexts of the word from the bank. A group that follows itself keeps its cache set. A slice
-  packet invalidates both sets, and the first fill waits until initialization has written its words.
+- Context cache fill against write-back: a fill never reads a bank word while newer states of any of
+  its contexts are still in a cache set. A group keeps its set until the set is refilled, so a group
+  that follows itself finds its states there. A fill into the set being written back trails the
+  write-back row by row, and a fill into the other set waits until the write-back has ended. Bank words
+  shared by two groups (for example the word of ctxIdx 400 to 407, shared by
+  ``transform_size_8x8_flag`` and the 8x8 significance contexts) therefore always reach a fill with
+  every context's latest state. A slice packet invalidates both sets, and the first fill waits until
+  initialization has written its words.
 - Coefficient ping-pong: the parser writes one buffer while reconstruction reads the other. A buffer
   returns to the parser only after reconstruction has read its last word, so the two never meet on
   one buffer.

@@ -126,6 +126,11 @@ banks' write masks when its group ends. The banks are interleaved by word (bank 
 reads sixteen contexts a cycle. The rules for a fill that meets a pending write-back, and for a new
 slice, are in the interface note (R1, R2, second review S2).
 
+A decision on the same context as the previous bin, a bypass bin or pair and a terminate bin are
+decoded in the cycle they are accepted. A decision on a new context takes a second cycle, because the
+cache lookup and the range update do not fit in one cycle together. A fill loads one cache row of up
+to eight contexts a cycle, one half-word from each bank.
+
 Memories
 --------
 
