@@ -120,7 +120,7 @@ Second review
        block hangs.
      - serious
      - The slice fields carry ``end_mb``; after an error the parser conceals up to it at once.
-     - ``errors`` (corrupt slice followed by a status request)
+     - ``review`` (a one-slice picture failing in its second MB, then a status request), ``errors``
    * - S2
      - Word 50 of the context banks holds ``transform_size_8x8_flag`` contexts and 8x8 significance
        contexts. A word-wide bypass from the set being written back restores a stale state of context
@@ -129,7 +129,7 @@ Second review
      - No word-wide bypass: a fill never reads a bank word while newer states of its contexts are in
        a cache set. It trails the write-back of its own set row by row and waits for that of the
        other set.
-     - engine unit test; bench case still to be added (see README)
+     - ``review`` (eight 8x8 MBs that reuse context 400), and the engine unit bench
    * - S3
      - A legal 10-bit Intra 16x16 stream with a DC level of 59,802 is saturated at 16 bits and decodes a
        white MB as grey.
@@ -137,22 +137,22 @@ Second review
      - Luma and chroma DC levels are kept at 18 bits. AC levels stay at 16 bits; the standard allows
        larger ones only with scaling weights far below flat at QP'Y below 6, and this remains a listed
        limit.
-     - ``errors`` (saturation case); the DC case itself still to be added (see README)
+     - ``review`` (a white MB with a DC level of 59,802), ``errors`` (AC saturation)
    * - S4
      - A damaged slice runs past its end undetected and is taken for the start of a new picture.
      - serious
      - Reaching ``end_mb`` without ``end_of_slice_flag`` is an error; the parser stops there.
-     - ``errors`` (slice overrunning its end)
+     - ``review`` (a slice whose last ``end_of_slice_flag`` reads 0), ``errors``
    * - S5
      - After a core reset the source resumes with slices, and the block decodes them with default
        picture sizes.
      - serious
      - After a core reset, slices are skipped with a status bit until a picture configuration
        arrives; the host resends scaling lists.
-     - ``core_reset``
+     - ``core_reset`` (a slice before the configuration is skipped with bit 22)
    * - S6
      - The last slice field byte is 00 and the copied data begins 00 03, so the block removes a real
        0x03.
      - serious
      - The slice fields end with the fixed marker byte 0xA5.
-     - model self-test of escaping; bench case still to be added (see README)
+     - ``review`` (data beginning 00 03 5A, and 00 00 03 01), and the model's escaping self-test
