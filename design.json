@@ -25,17 +25,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "fab_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "galah_cabac_tb",
-    "files": ["tb/galah_cabac_tb.sv"],
+    "files": [
+      "tb/galah_cabac_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
-    "seconds": 40,
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 20,
     "plusargs": [
       "+test=sustained",
       "+test=virus",
@@ -44,16 +66,34 @@
       "+test=config",
       "+test=errors",
       "+test=bist",
+      "+test=review",
       "+test=backpressure +seed=3",
       "+test=core_reset",
+      "+test=core_reset_stall +seed=5",
       "+test=fab_reset"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/decode.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_cycles_per_mb", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_mb",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
