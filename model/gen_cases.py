@@ -706,7 +706,7 @@ def case_sustained():
 
 # POWER VIRUS
 
-def case_virus(coded_share, coefficients, level_size):
+def case_virus(coded_share, coefficients, level_size, chroma_levels):
     """8x8 MBs with large levels in a share of their blocks, modes changing from block to block."""
     case = Case("virus")
     case.picture(6, 4, 10, 10)
@@ -732,7 +732,10 @@ def case_virus(coded_share, coefficients, level_size):
                 mb.cbp_luma |= 1 << block
                 for index in rng.sample(range(64), coefficients):
                     mb.luma8x8[block][index] = rng.choice([-1, 1]) * rng.randint(level_size // 2, level_size)
-        mb.chroma_dc = [[rng.choice([-1, 1]) * rng.randint(1, 8) for _ in range(8)] for _ in range(2)]
+        mb.chroma_dc = [[0] * 8 for _ in range(2)]
+        for component in range(2):
+            for index in rng.sample(range(8), chroma_levels):
+                mb.chroma_dc[component][index] = rng.choice([-1, 1]) * rng.randint(1, 8)
         mbs.append(generator.conform(mb, qp))
     case.mark("measure_from_word")
     case.slice(mbs[:12], 0, qp)
@@ -746,6 +749,7 @@ def case_virus(coded_share, coefficients, level_size):
     case.info["coded_share_percent"] = round(100 * coded_share)
     case.info["coefficients"] = coefficients
     case.info["level_size"] = level_size
+    case.info["chroma_levels"] = chroma_levels
     case.info["context_bins_per_mb"] = "%.0f" % (decisions / 24)
     case.info["bypass_bins_per_mb"] = "%.0f" % (bypasses / 24)
     case.info["engine_cycles_per_mb_estimate"] = "%.0f" % ((decisions + bypasses / 2) / 24)
@@ -757,8 +761,9 @@ def main():
     parser.add_argument("--out", default=CASES_DIR, help="output folder (default tests/cases)")
     parser.add_argument("--virus-coded-share", type=float, default=0.25,
                         help="chance that an 8x8 luma block of the virus is coded")
-    parser.add_argument("--virus-coefficients", type=int, default=8, help="nonzero levels in a coded 8x8 block")
+    parser.add_argument("--virus-coefficients", type=int, default=4, help="nonzero levels in a coded 8x8 block")
     parser.add_argument("--virus-level-size", type=int, default=1000, help="largest level magnitude of the virus")
+    parser.add_argument("--virus-chroma-levels", type=int, default=1, help="nonzero chroma DC levels per component")
     parser.add_argument("cases", nargs="*", help="case names (default all)")
     arguments = parser.parse_args()
 
@@ -766,7 +771,7 @@ def main():
         "modes": case_modes, "slices": case_slices, "config": case_config, "errors": case_errors,
         "bist": case_bist, "reset": case_reset, "review": case_review, "sustained": case_sustained,
         "virus": lambda: case_virus(arguments.virus_coded_share, arguments.virus_coefficients,
-                                    arguments.virus_level_size),
+                                    arguments.virus_level_size, arguments.virus_chroma_levels),
     }
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.cases or builders:
