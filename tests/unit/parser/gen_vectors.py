@@ -1,16 +1,5 @@
 #!/usr/bin/env python3
-"""Vectors for the syntax parser unit bench, made with the project's model.
-
-Slices are drawn with the model's syntax generator and encoder, some are
-damaged or replaced by random bytes, and each is decoded by the model's
-slice parser with a logging engine. The bench plays the engine from that
-log: it answers every bin request with the bin the model decoded, after
-checking the request's kind, context and group. The expected MB records and
-coefficient buffer words follow the specification's slice, gap and
-concealment rules.
-
-Usage: gen_vectors.py SEED OUTDIR
-"""
+"""Vectors for the syntax parser unit bench, made with the project's model (gen_vectors.py SEED OUTDIR)."""
 
 import os
 import random
@@ -23,7 +12,7 @@ from cabac import ArithmeticDecoder, make_context_table  # noqa: E402
 from encoder import encode_slice  # noqa: E402
 from generator import Profile, SyntaxGenerator  # noqa: E402
 from parse import SliceParser, saturate_levels  # noqa: E402
-from syntax import I_16X16, I_NXN, I_PCM  # noqa: E402
+from syntax import I_16X16, I_NXN, I_PCM, qp_delta_range  # noqa: E402
 from tables import chroma4x4_index, luma4x4_index  # noqa: E402
 from transform import chroma_dc_matrix, inverse_scan_4x4, inverse_scan_8x8  # noqa: E402
 
@@ -31,7 +20,7 @@ KIND_DECISION, KIND_BYPASS, KIND_TERMINATE = 0, 1, 3
 KIND_CODE = {I_NXN: 0, I_16X16: 1, I_PCM: 2}
 CONCEALED = 3
 
-# context group of a decision context (contract 8.2.1)
+# context group of each decision context, as the context store caches them
 GROUPS = [(0, 3, 10), (0, 60, 84), (0, 399, 401), (1, 85, 88), (1, 105, 119), (1, 166, 180), (1, 227, 236),
           (2, 89, 92), (2, 120, 133), (2, 181, 194), (2, 237, 246), (3, 93, 96), (3, 134, 148), (3, 195, 209),
           (3, 247, 256), (4, 97, 100), (4, 149, 151), (4, 210, 212), (4, 257, 265), (5, 101, 104),
@@ -48,7 +37,11 @@ def group_of(ctx):
 # LOGGING DECODER
 
 class LoggingEngine(ArithmeticDecoder):
-    """The model's engine, recording every bin and the first bin that reads past the payload."""
+    """The model's engine, recording every bin and the first bin that reads past the payload.
+
+    The bench answers each request of the parser with the next bin of this log,
+    after checking the request's kind, context and group.
+    """
 
     def __init__(self, reader, log):
         super().__init__(reader)
@@ -288,18 +281,28 @@ class Scenario:
             self.conceal_to(0)
         self.commands.append(("F",))
 
-    def slice(self, first, end, damage=False):
+    def slice(self, first, end, damage=False, mbs=None, cut=None, qp=None):
+        """One slice; mbs replaces the drawn syntax, cut(data, parser) shortens the encoded bytes, and qp
+        fixes (SliceQPY, cb offset, cr offset, transform_8x8_mode_flag)."""
         rng = self.rng
         low = -6 * (self.depth_luma - 8)
         slice_qp = rng.randint(max(low, 0), 40) if rng.random() < 0.8 else rng.randint(low, 51)
         cb_offset = rng.randint(-12, 12)
         cr_offset = rng.randint(-12, 12)
         t8x8 = int(rng.random() < 0.7)
-        mbs = self.generator.slice_mbs(first, end - first, slice_qp, cb_offset, cr_offset, bool(t8x8))
+        if qp is not None:
+            slice_qp, cb_offset, cr_offset, t8x8 = qp
+        if mbs is None:
+            mbs = self.generator.slice_mbs(first, end - first, slice_qp, cb_offset, cr_offset, bool(t8x8))
         data, _ = encode_slice(mbs, first, self.width, self.height, slice_qp, self.table, t8x8,
                                self.depth_luma, self.depth_chroma)
         if damage:
             data = damaged(rng, data)
+        if cut is not None:
+            probe = LoggingParser(data, first, end, self.width, self.height, slice_qp, cb_offset, cr_offset, t8x8,
+                                  self.table, self.depth_luma, self.depth_chroma)
+            probe.run()
+            data = cut(data, probe)
         parser = LoggingParser(data, first, end, self.width, self.height, slice_qp, cb_offset, cr_offset, t8x8,
                                self.table, self.depth_luma, self.depth_chroma)
         result = parser.run()
@@ -331,7 +334,11 @@ class Scenario:
                               escape_rate=rng.choice((0.0, 0.02, 0.2)), escape_size=rng.choice((200, 40000)),
                               qp_delta_rate=0.4, qp_delta_size=rng.choice((4, 30)))
             depth = rng.choice((8, 9, 10))
-            self.config(rng.randint(1, 5), rng.randint(1, 4), depth, rng.choice((8, depth, 10)), profile)
+            if rng.random() < 0.25:
+                width, height = rng.randint(16, 64), rng.randint(1, 2)
+            else:
+                width, height = rng.randint(1, 5), rng.randint(1, 4)
+            self.config(width, height, depth, rng.choice((8, depth, 10)), profile)
             for _ in range(rng.randint(1, 3)):
                 mbs = self.picture_mbs()
                 cuts = sorted(rng.sample(range(1, mbs), min(mbs - 1, rng.randint(0, 3))))
@@ -345,6 +352,53 @@ class Scenario:
                     self.slice(first, rng.randint(first + 1, mbs), damage=rng.random() < 0.3)
             if rng.random() < 0.5:
                 self.flush()
+
+    def directed(self):
+        """Saturated levels, a payload too short for the engine start, and PCM cut inside and after its samples."""
+        self.config(2, 1, 10, 10, Profile(kinds={"16x16": 1}))
+        big = self.generator.macroblock(0, 0, True, "16x16")
+        big.cbp_luma = 15
+        big.luma_dc = [131080, -131085, 5, 131072, -131072, 131071, -131073] + [0] * 9
+        big.luma = [[40000, -50000, 32767, -32768, 32768, -32769] + [0] * 9] + [[0] * 15 for _ in range(15)]
+        plain = self.generator.macroblock(1, 0, True, "4x4")
+        self.slice(0, 2, mbs=[big, plain])
+        self.slice(0, 2, cut=lambda data, probe: data[:1])
+        self.slice(0, 2, mbs=[self.generator.macroblock(0, 0, True, "pcm"), self.generator.macroblock(1, 0, True, "4x4")])
+        low, high = qp_delta_range(self.depth_luma)
+        for delta in (low, high, high + 1, low - 1):
+            coded = self.generator.macroblock(0, 0, True, "16x16")
+            coded.qp_delta = delta
+            self.slice(0, 2, mbs=[coded, self.generator.macroblock(1, 0, True, "16x16")])
+        for keep in ("after", "inside"):
+            pcm_mb = self.generator.macroblock(0, 0, True, "pcm")
+
+            def cut(data, probe, keep=keep):
+                position = next(entry[3] for entry in probe.log if entry[3] >= 0)
+                samples = (position + 7) // 8 * 8 + 256 * self.depth_luma + 256 * self.depth_chroma
+                return data[:samples // 8] if keep == "after" else data[:samples // 8 - 40]
+
+            self.slice(0, 2, mbs=[pcm_mb, self.generator.macroblock(1, 0, True, "4x4")], cut=cut)
+        self.overread_at_mb_end()
+        self.flush()
+
+    def overread_at_mb_end(self):
+        """A slice cut so that the first bit read past the payload comes with the last syntax bin of MB 0."""
+        for _ in range(40):
+            mbs = [self.generator.macroblock(0, 0, True, "4x4"), self.generator.macroblock(1, 0, True, "4x4")]
+            data, _ = encode_slice(mbs, 0, self.width, self.height, 30, self.table, 1, self.depth_luma,
+                                   self.depth_chroma)
+            full = LoggingParser(data, 0, 2, self.width, self.height, 30, 0, 0, 1, self.table, self.depth_luma,
+                                 self.depth_chroma)
+            first = full.run().mbs[0]
+            last_syntax_bin = first.bins_decision + first.bins_bypass + first.bins_terminate - 2
+            for size in range(len(data) - 1, 0, -1):
+                probe = LoggingParser(data[:size], 0, 2, self.width, self.height, 30, 0, 0, 1, self.table,
+                                      self.depth_luma, self.depth_chroma)
+                probe.run()
+                if probe.engine.overrun_bin == last_syntax_bin:
+                    self.slice(0, 2, mbs=mbs, cut=lambda data, probe, size=size: data[:size], qp=(30, 0, 0, 1))
+                    return
+        raise ValueError("no cut puts the over-read at the end of MB 0")
 
     def write(self, outdir):
         os.makedirs(outdir, exist_ok=True)
@@ -381,6 +435,7 @@ def main():
     outdir = sys.argv[2]
     scenario = Scenario(seed)
     scenario.random_pictures(3)
+    scenario.directed()
     scenario.write(outdir)
     decoded = sum(1 for info, _, _ in scenario.expect.mbs if (info >> (INFO_BITS - 19)) & 3 != CONCEALED)
     print("seed %d: %d MBs (%d decoded), %d errors, %d bins" % (

@@ -1,5 +1,4 @@
 #!/bin/sh
-# Build the parser unit bench once, then run it on the vectors of each seed given (default 1 to 8).
 set -e
 ROOT=$(cd "$(dirname "$0")/../../.." && pwd)
 OUT=${PARSER_BUILD:-$ROOT/build/parser}
@@ -8,7 +7,7 @@ verilator --binary --timing -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style 
   --top-module syntax_parser_tb -Mdir "$OUT/obj" -o parser_tb \
   "$ROOT/rtl/galah_pkg.sv" "$ROOT/rtl/clock_gate.sv" "$ROOT/tests/cells/ICGx1_ASAP7_75t_L.v" "$ROOT/macros/fakeram_256x64.v" \
   "$ROOT/rtl/neighbor_syntax.sv" "$ROOT/rtl/syntax_parser.sv" "$ROOT/tests/unit/parser/syntax_parser_tb.sv" >"$OUT/build.log" 2>&1
-SEEDS=${*:-1 2 3 4 5 6 7 8}
+SEEDS=${*:-$(seq 1 16)}
 STATUS=0
 for SEED in $SEEDS; do
   python3 "$ROOT/tests/unit/parser/gen_vectors.py" "$SEED" "$OUT/v$SEED"

@@ -129,7 +129,7 @@ module syntax_parser_tb;
   logic abort_after;
   int ctx_done_delay;
   int eng_done_delay;
-  logic abort_pending;
+  int abort_pending;
   logic [31:0] window_pointer;
 
   // +fast: the engine takes every request and answers in the next cycle, the window and the dequant never
@@ -167,7 +167,7 @@ module syntax_parser_tb;
       ctx_done_delay <= 0;
       eng_done_delay <= 0;
       sl_abort <= 1'b0;
-      abort_pending <= 1'b0;
+      abort_pending <= 0;
       bin_next <= 0;
       spurious <= 0;
       eng_inits <= 0;
@@ -215,7 +215,7 @@ module syntax_parser_tb;
         if (latency == 0) begin
           bin_rsp_valid <= 1'b1;
           bin_rsp_bins <= answer;
-          if (answer_last >= 0 && answer_last == abort_bin) abort_pending <= 1'b1;
+          if (answer_last >= 0 && answer_last == abort_bin) abort_pending <= fast ? 1 : $urandom_range(1, 2);
           if (answer_last >= 0 && bin_pcm[answer_last] >= 0 && bin_value[answer_last] == 1)
             window_pointer <= bin_pcm[answer_last];
         end else begin
@@ -232,16 +232,15 @@ module syntax_parser_tb;
         rsp_delay <= 0;
         bin_rsp_valid <= 1'b1;
         bin_rsp_bins <= rsp_bins_pending;
-        if (rsp_bin_last >= 0 && rsp_bin_last == abort_bin) abort_pending <= 1'b1;
+        if (rsp_bin_last >= 0 && rsp_bin_last == abort_bin) abort_pending <= fast ? 1 : $urandom_range(1, 2);
         if (rsp_bin_last >= 0 && bin_pcm[rsp_bin_last] >= 0 && bin_value[rsp_bin_last] == 1)
           window_pointer <= bin_pcm[rsp_bin_last];
       end
 
-      // The front end raises sl_abort one cycle after the bin that read past the payload.
-      if (abort_pending) begin
-        abort_pending <= 1'b0;
-        sl_abort <= 1'b1;
-      end
+      // The front end raises sl_abort one cycle after the bin that read past the payload; the bench
+      // also tries one cycle later.
+      if (abort_pending == 1) sl_abort <= 1'b1;
+      if (abort_pending != 0) abort_pending <= abort_pending - 1;
 
       if (ctx_init_req) ctx_done_delay <= $urandom_range(1, 30);
       else if (ctx_done_delay == 1) begin
@@ -255,7 +254,7 @@ module syntax_parser_tb;
       end else if (eng_done_delay == 1) begin
         eng_done_delay <= 0;
         eng_init_done <= 1'b1;
-        if ((eng_inits == 1 && init_overrun != 0) || (eng_inits > 1 && restart_overrun != 0)) abort_pending <= 1'b1;
+        if ((eng_inits == 1 && init_overrun != 0) || (eng_inits > 1 && restart_overrun != 0)) abort_pending <= fast ? 1 : $urandom_range(1, 2);
       end else if (eng_done_delay > 1) eng_done_delay <= eng_done_delay - 1;
 
       if (pcm_sd_align) window_pointer <= (window_pointer + 7) & ~32'd7;
