@@ -289,13 +289,17 @@ module stream_frontend (
     zero_run_next = zeros;
     after_prevention_next = prevention;
 
+    // Each kept byte goes to its slot through fixed selects. A part-select written at a variable
+    // position becomes a shift by a negative amount in the Yosys netlist, which Verilator misreads.
     word_group = '0;
     position = '0;
     for (int j = 0; j < 4; j++) begin
-      if (byte_keep[j]) begin
-        word_group[31 - 8 * position[1:0] -: 8] = head[31 - 8 * j -: 8];
-        position = position + 3'd1;
+      for (int k = 0; k <= j; k++) begin
+        if (byte_keep[j] && position == 3'(k)) begin
+          word_group[31 - 8 * k -: 8] = head[31 - 8 * j -: 8];
+        end
       end
+      position = position + {2'd0, byte_keep[j]};
     end
     word_group_count = position;
   end

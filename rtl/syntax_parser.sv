@@ -78,7 +78,7 @@ module syntax_parser
 );
 
   // PHASES
-  // Phases from PH_MBTYPE to PH_EOS issue one bin request each; the others are internal steps.
+  // Phases from PH_MBTYPE to PH_EOS issue one bin request each, and the others are internal steps.
   localparam logic [4:0] PH_IDLE = 5'd0;
   localparam logic [4:0] PH_SLICE = 5'd1;
   localparam logic [4:0] PH_FLUSH = 5'd2;
@@ -502,9 +502,9 @@ module syntax_parser
 
   // RESPONSE AND STATE SELECT
   // The request for the next bin is registered for both outcomes of the bin in flight, so the response
-  // only steers a 2:1 select in front of the engine. Every register of the sequencer loads in each active
-  // cycle whether or not the engine takes the request; a request that is not taken is presented again from
-  // p_q, so bin_req_ready reaches only inflight_q.
+  // only steers a 2:1 select in front of the engine. Every sequencer register loads in each active cycle
+  // whether or not the engine takes the request. A request that is not taken is presented again from p_q,
+  // which keeps bin_req_ready away from everything but inflight_q.
   logic rsp;
   logic b0;
   logic b1;
@@ -828,9 +828,12 @@ module syntax_parser
         step_next.phase = PH_MBTYPE;
         step_next.bin = 3'd0;
       end
+      // The end_of_slice_flag waits two cycles, so that an sl_abort for a bit read past the payload by
+      // this MB's last bins (it comes one cycle after their response) still conceals this MB.
       PH_MBEND: begin
         step_ready = 1'b1;
-        step_next.phase = PH_EOS;
+        if (s_now.bin == 3'd0) step_next.bin = 3'd1;
+        else step_next.phase = PH_EOS;
       end
       PH_PCMALIGN: begin
         step_ready = 1'b1;
@@ -1240,7 +1243,7 @@ module syntax_parser
   assign rsp_qpd_end = rsp && cur_q.phase == PH_QPD && !b0;
   assign rsp_cbf = rsp && cur_q.phase == PH_CBF;
 
-  // Intra 4x4 and 8x8 mode prediction from the left and top blocks; an 8x8 block looks at the 4x4
+  // Intra 4x4 and 8x8 mode prediction from the left and top blocks. An 8x8 block looks at the 4x4
   // positions of its top-left corner, and the neighbour MB terms already carry DC for other MB types.
   always_comb begin
     x4_mode = t8x8_q ? {cur_q.blk[0], 1'b0} : {cur_q.blk[2], cur_q.blk[0]};
@@ -1347,7 +1350,13 @@ module syntax_parser
       cbf_cr_d = '1;
       cbf_dc_d = '1;
     end else if (rsp_cbpl && t8x8_q) begin
-      cbf_luma_d[{cur_q.bin[1:0], 2'd0} +: 4] = {4{b0}};
+      // One fixed select per 8x8 block. A part-select written at a variable position becomes a
+      // shift by a negative amount in the Yosys netlist, which Verilator misreads.
+      for (int block = 0; block < 4; block++) begin
+        if (cur_q.bin[1:0] == 2'(block)) begin
+          cbf_luma_d[4 * block +: 4] = {4{b0}};
+        end
+      end
     end else if (rsp_cbf) begin
       case (cur_q.cat)
         3'd0: cbf_dc_d[0] = b0;
@@ -1428,7 +1437,7 @@ module syntax_parser
   end
 
   // QUANTIZATION PARAMETER
-  // QP'Y = (QP'Y,pred + mb_qp_delta + 52 + QpBdOffsetY) % (52 + QpBdOffsetY); the sum is below three moduli.
+  // QP'Y = (QP'Y,pred + mb_qp_delta + 52 + QpBdOffsetY) % (52 + QpBdOffsetY), and the sum is below three moduli.
   logic [7:0] qp_sum;
   logic [7:0] qp_modulus;
   logic [5:0] qp_next;
@@ -1474,7 +1483,7 @@ module syntax_parser
   end
 
   // MB POSITION AND AVAILABILITY
-  // Decoded MBs see neighbours of their own slice; concealed MBs see every neighbour inside the picture.
+  // Decoded MBs see the neighbours of their own slice, concealed MBs every neighbour inside the picture.
   logic [3:0] avail_d;
   logic place_gclk;
 
@@ -1690,7 +1699,7 @@ module syntax_parser
   end
 
   // BLOCK REGISTER
-  // Sixteen words of four levels; a 4x4 block uses the quarter chosen at its start, an 8x8 block all four.
+  // Sixteen words of four levels. A 4x4 block uses the quarter chosen at its start, an 8x8 block all four.
   // A word is written to the coefficient buffer and cleared in the same cycle, and a level never goes to
   // a word that is still waiting for that write.
   logic [15:0] level_q [64];
@@ -1824,12 +1833,14 @@ module syntax_parser
   end
 
   // MB HANDOFF
-  // The record is handed over once the MB's last word is in the buffer; the next MB starts after the
-  // handoff, so the record registers serve both.
+  // The record is offered once the MB's last word is in the buffer. The next MB starts only after the
+  // handoff, so the same registers hold the record being built and the record offered.
   logic mb_accept;
+  logic offer;
 
   assign mb_accept = mb_valid && mb_ready;
   assign store_now = accept && s_now.phase == PH_EOS;
+  assign offer = mb_done_q && !mb_valid && pending_q == 16'd0 && !lw_valid_q && !store_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1841,8 +1852,8 @@ module syntax_parser
     end else begin
       store_q <= store_now;
       if (store_now) mb_done_q <= 1'b1;
-      else if (mb_done_q && !mb_valid && pending_q == 16'd0 && !lw_valid_q && !store_q) mb_done_q <= 1'b0;
-      if (conceal_emit || (mb_done_q && !mb_valid && pending_q == 16'd0 && !lw_valid_q && !store_q)) mb_valid <= 1'b1;
+      else if (offer) mb_done_q <= 1'b0;
+      if (conceal_emit || offer) mb_valid <= 1'b1;
       else if (mb_ready) mb_valid <= 1'b0;
       if (mb_accept) wbuf_q <= !wbuf_q;
       for (int i = 0; i < 2; i++) begin
