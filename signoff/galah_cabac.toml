@@ -1,6 +1,47 @@
-include = "signoff/galah_cabac.limits.toml"
+include = ["signoff/galah_cabac.limits.toml", "signoff/galah_cabac.bumps.toml"]
 design = "design.json"
 
+[files]
+synth = "build/flow/results/asap7/galah_cabac/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/galah_cabac/base/6_final.odb"
+gds = "build/flow/results/asap7/galah_cabac/base/6_final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SHIFT-MODE PORT BUDGETS
+# The tester drives and samples the functional pins and the resets while it shifts, with the test
+# pins' budget.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+# MACROS
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
@@ -16,3 +57,29 @@ model = ["macros/fakeram7_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "Scan flops replace the plain flops after the floorplan and are stitched into 16 chains after global placement, so the RTL has the scan ports but not the chains."
+
+# RESETS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+modes = ["func"]
+reason = "The core reset pin is asynchronous and is taken by its own two-flop synchronizer in core_clk."
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+modes = ["func"]
+reason = "The fab reset pin is asynchronous and is taken by its own two-flop synchronizer in fab_clk."
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fab_rst_n"]
+modes = ["shift"]
+reason = "In shift mode scan_mode makes each reset pin drive its reset net directly, past the synchronizer, and the tester drives it like a scan pin."

@@ -1,0 +1,161 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_VARIANT ?= base
+DESIGN_JSON ?= design.json
+NUM_CORES ?= 4
+
+BUILD := build/flow
+RESULTS := $(BUILD)/results/asap7/galah_cabac/$(FLOW_VARIANT)
+HASHES := $(BUILD)/hashes/$(FLOW_VARIANT)
+
+# The platform sets DONT_USE_CELLS with '=', so the full list goes on the command line. DFFHQx4 has
+# no scan twin, so synthesis must not use it.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CURDIR)/$(BUILD) \
+	FLOW_VARIANT=$(FLOW_VARIANT) \
+	DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+RTL_FILES = $(shell python3 flow/design_files.py $(DESIGN_JSON))
+
+# STAGE INPUTS
+NETLIST_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/design_files.py
+SYNTH_INPUTS = $(HASHES)/netlist $(RESULTS)/1_2_yosys.v constraints/func.sdc
+FLOORPLAN_INPUTS = $(HASHES)/synth $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc flow/config.mk flow/floorplan.mk \
+	flow/scan_common.tcl flow/scan_swap.tcl flow/floorplan.tcl flow/floorplan.py flow/pdn.tcl
+PLACE_INPUTS = $(HASHES)/floorplan flow/config.mk flow/place.mk flow/scan_common.tcl flow/scan_stitch.tcl flow/scan_enable.tcl \
+	flow/dma_place.tcl flow/global_place_start.tcl flow/global_place_end.tcl flow/detail_place_end.tcl
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-bad bumps timing-place FORCE
+all: place
+
+# A stage runs again only when the hash of its inputs' contents changes. The hash file is
+# rewritten only then, so its date follows the contents and never the inputs' own dates.
+define content-hash
+	@mkdir -p $(HASHES)
+	@{ cat $(1); echo "$(DONT_USE) $(FLOW_HOME)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+# SYNTHESIS
+# The netlist depends on the RTL and the settings; the SDC only joins it in the synthesis database.
+$(HASHES)/netlist: FORCE
+	$(call content-hash,$(NETLIST_INPUTS))
+
+$(RESULTS)/1_2_yosys.v: $(HASHES)/netlist
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+$(HASHES)/synth: $(RESULTS)/1_2_yosys.v FORCE
+	$(call content-hash,$(SYNTH_INPUTS))
+
+$(RESULTS)/1_synth.odb: $(HASHES)/synth
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+synth: $(RESULTS)/1_synth.odb
+
+# FLOORPLAN
+$(HASHES)/floorplan: $(RESULTS)/1_synth.odb FORCE
+	$(call content-hash,$(FLOORPLAN_INPUTS))
+
+$(RESULTS)/2_floorplan.odb: $(HASHES)/floorplan
+	$(ORFS) do-floorplan
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# PLACEMENT
+$(HASHES)/place: $(RESULTS)/2_floorplan.odb FORCE
+	$(call content-hash,$(PLACE_INPUTS))
+
+$(RESULTS)/3_place.odb: $(HASHES)/place
+	$(ORFS) do-place
+
+place: $(RESULTS)/3_place.odb
+
+# FLOORPLAN AND SCAN CHECK
+CHECK_FLOORPLAN := openroad -python -no_splash -exit flow/check_floorplan.py
+BAD_FLOORPLAN := $(BUILD)/bad_floorplan/$(FLOW_VARIANT)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk
+
+# The bad case must fail each of the checks that it breaks; this target passes only when it does.
+check-floorplan-bad: $(RESULTS)/3_place.odb
+	mkdir -p $(BAD_FLOORPLAN)
+	GOOD_PLACED=$(RESULTS)/3_place.odb GOOD_CONFIG=flow/config.mk BAD_FOLDER=$(BAD_FLOORPLAN) \
+		openroad -no_splash -exit tests/cases/floorplan/bad_placement.tcl > $(BAD_FLOORPLAN).log 2>&1
+	@if $(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.odb --placed $(BAD_FLOORPLAN)/3_place.odb \
+		--config $(BAD_FLOORPLAN)/config.mk > $(BAD_FLOORPLAN)/check.log 2>&1; then \
+		cat $(BAD_FLOORPLAN)/check.log; echo "check_floorplan.py passed the bad case"; exit 1; fi
+	@cat $(BAD_FLOORPLAN)/check.log
+	@for name in "macros placed" "edge keep-outs" "pin sides" "scan chains" "routing layers"; do \
+		grep -q "^FAIL $$name" $(BAD_FLOORPLAN)/check.log || { echo "the bad case did not fail '$$name'"; exit 1; }; \
+	done
+	@echo "check_floorplan.py failed the bad case as it should"
+
+# BUMP FEEDS
+# The sign-off grid is fed from the bumps over the die, so the sources follow the outline. The file is
+# committed, and this target remakes it after the outline changes.
+bumps: $(RESULTS)/2_floorplan.odb
+	openroad -python -no_splash -exit flow/bumps.py $(RESULTS)/2_floorplan.odb signoff/galah_cabac.bumps.toml
+
+# PLACED TIMING
+# Slack at the slow corner by clock, failing endpoints by unit and the worst paths, into the reports folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+WC_LIBS := $(foreach vt,LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+TIMING_REPORT := $(BUILD)/reports/asap7/galah_cabac/$(FLOW_VARIANT)/3_place_timing.rpt
+
+timing-place: $(RESULTS)/3_place.odb
+	PLATFORM_DIR=$(PLATFORM_DIR) WC_LIBS="$(WC_LIBS)" DATABASE=$(RESULTS)/3_place.odb \
+		SDC=$(RESULTS)/3_place.sdc PATHS=20 openroad -no_splash -exit -threads $(NUM_CORES) flow/report_timing.tcl \
+		| grep -v "STA-1140" > $(TIMING_REPORT)
+	@sed -n '/WNS/p' $(TIMING_REPORT)
+
+# MODEL AND CASES
+.PHONY: cases model-test unit ci fourstate fourstate-netlist scan-shift slvt-share check-faults
+cases:
+	python3 model/gen_cases.py
+
+model-test:
+	python3 -m unittest discover model
+
+# UNIT BENCHES
+unit:
+	$(MAKE) -C tests/unit/engine test
+	sh tests/unit/parser/run.sh
+	$(MAKE) -C tests/unit/frontend all
+	$(MAKE) -C tests/unit/residual test
+	$(MAKE) -C tests/unit/predict test
+
+# OWN CHECKS
+fourstate:
+	$(MAKE) -C tests/fourstate rtl
+
+fourstate-netlist:
+	$(MAKE) -C tests/fourstate netlist NETLIST=$(CURDIR)/$(RESULTS)/6_final.odb
+
+scan-shift: $(RESULTS)/3_place.odb
+	$(MAKE) -C tests/scan shift NETLIST=$(CURDIR)/$(RESULTS)/3_place.odb \
+		REPORT=$(CURDIR)/$(BUILD)/reports/asap7/galah_cabac/$(FLOW_VARIANT)/scan_chains.rpt
+
+slvt-share: $(RESULTS)/3_place.odb
+	$(MAKE) -C tests/vt share DESIGN=$(CURDIR)/$(RESULTS)/3_place.odb
+
+# Each own check must fail on its bad input; a target that fails for another reason shows in its log.
+check-faults:
+	! $(MAKE) -C tests/fourstate bad
+	! $(MAKE) -C tests/vt bad
+
+# CONTINUOUS INTEGRATION
+# Sign-off's lock, design, bench, mutant and coverage checks; the flow through placement; the early
+# sign-off run on the placed database; the floorplan and scan targets, and their bad input.
+CI_CORES ?= 8
+
+ci:
+	signoff run signoff/galah_cabac.toml --only lock,design,bench,mutants,coverage --out build/signoff_ci -j $(CI_CORES)
+	$(MAKE) place check-floorplan check-floorplan-bad NUM_CORES=$(CI_CORES)
+	signoff run signoff/galah_cabac.toml --early $(RESULTS)/3_place.odb --out build/signoff_early -j $(CI_CORES)

@@ -1,0 +1,59 @@
+# Galah-CABAC
+
+Galah-CABAC is an H.264 High 4:2:2 Intra CABAC decoder with reconstruction, built as one flat ASAP7
+block (`galah_cabac`) with ten SRAM macros at 800 MHz. It takes one intra-only stream as packets on a
+32-bit valid/ready port and returns reconstructed 4:2:2 samples, four per word, on a 64-bit
+valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GHz clock.
+
+![placed layout](runs/layout_place.png)
+
+The design is not signed off. The RTL, its bench and the flow through placement are in place; clock
+tree, routing, GDS and the whole sign-off run are still to come, and every open item is listed below
+and in `signoff/pending`.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 370 | bench `+test=sustained` |
+| standard cells | at most 100,000 (plan 50,000) | CELLS_SYNTH after synthesis | `synth-1` |
+| starting utilization | 52% | UTIL_FLOOR | `place-1` |
+| `core_clk` setup at SS, placed | WNS at least -62 ps (5% of 1.25 ns) | WNS_CORE | `place-1` |
+| `fab_clk` setup at SS, placed | WNS at least -50 ps | WNS_FAB | `place-1` |
+| SLVT share | at most 28% of cells | SLVT_SHARE | `place-1` |
+| bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
+| static IR drop at virus power | 2.4% per rail | not yet measured | |
+| hold at FF | met | not yet measured | |
+
+Figures come from the runs named in the last column; `runs/README.md` lists every run with its
+stage, slack, overflow, DRC count and area. The figures were made at commit FIGURE_COMMIT.
+
+## What is open
+
+- Clock tree, routing, GDS and the whole sign-off run in both modes.
+- IR drop, hold at the fast corner, DRC and LVS: need the routed database.
+- `mutants`: the bench passes on the RTL but not on the RTL as Yosys reads it; see `signoff/pending`.
+
+## Using the repository
+
+The project needs these tools, all installed on the build machine: `signoff` (the sign-off command),
+OpenROAD-flow-scripts with the ASAP7 platform, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
+Verilog, KLayout and Python 3.11.
+
+| command | what it does |
+|---|---|
+| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through global placement, the early sign-off run and the floorplan check |
+| `make place` | synthesis, floorplan and placement into `build/` |
+| `make cases` | regenerates `tests/cases` from the reference model |
+| `make unit` | the unit benches of each RTL unit |
+| `make signoff` | every stage to GDS and the whole sign-off run (hours; not in CI) |
+
+`build/` holds everything that is built; it may be a link to a cache folder. A stage is redone when the
+content of its inputs changes.
+
+## Documents
+
+- `doc/specification.rst`: the design, clocking, floorplan, power grid and budgets.
+- `doc/interface.rst`: ports, packets, status words, output order and reset behaviour.
+- `doc/design_review.rst`: the review findings, their fixes and the runs that cover them.
+- `runs/`: the record of each run that decided something.
