@@ -16,23 +16,25 @@ and in `signoff/pending`.
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained 206-bit MBs | at most 411 cycles per MB | 370 | bench `+test=sustained` |
-| standard cells | at most 100,000 (plan 50,000) | CELLS_SYNTH after synthesis | `synth-1` |
-| starting utilization | 52% | UTIL_FLOOR | `place-1` |
-| `core_clk` setup at SS, placed | WNS at least -62 ps (5% of 1.25 ns) | WNS_CORE | `place-1` |
-| `fab_clk` setup at SS, placed | WNS at least -50 ps | WNS_FAB | `place-1` |
-| SLVT share | at most 28% of cells | SLVT_SHARE | `place-1` |
+| standard cells | at most 100,000 (plan 50,000) | 84,346 after synthesis | `place-1` |
+| starting utilization | 52% | 52.0% (core 242.7 x 161.7 um) | `place-1` |
+| `core_clk` setup at SS, placed | WNS at least -62 ps (5% of 1.25 ns) | -20.8 ps | `place-1` |
+| `fab_clk` setup at SS, placed | WNS at least -50 ps | met | `place-1` |
+| SLVT share | at most 28% of cells | 5.4% of 82,350 placed cells | `place-1` |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants` |
 | static IR drop at virus power | 2.4% per rail | not yet measured | |
 | hold at FF | met | not yet measured | |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
-stage, slack, overflow, DRC count and area. The figures were made at commit FIGURE_COMMIT.
+stage, slack, overflow, DRC count and area. The bench, coverage and mutant figures were made on the
+RTL of commit 8cdbfd6; `place-1` used a copy of the RTL from before the last two
+behaviour-preserving fixes.
 
 ## What is open
 
 - Clock tree, routing, GDS and the whole sign-off run in both modes.
 - IR drop, hold at the fast corner, DRC and LVS: need the routed database.
-- `mutants`: the bench passes on the RTL but not on the RTL as Yosys reads it; see `signoff/pending`.
 
 ## Using the repository
 
