@@ -192,7 +192,10 @@ Floorplan
 
 The core is a landscape rectangle of aspect 1.5 at 52% starting utilization, counting standard cells,
 taps and macros on the floorplan database after the scan flops are swapped in. The size follows from
-the first synthesis and is frozen at RTL freeze; the floorplan script derives it from the cell area.
+the synthesized cell area and is frozen at RTL freeze; the floorplan script derives it on every run.
+For the first placement (run ``place-1``) the cells took 12,002 um2 after the scan swap, the taps
+about 198 um2 and the macros 8,213 um2, so the core needs 20,413 / 0.52 = 39,255 um2, which at 1.5:1
+is 242.7 by 161.7 um. The plan's estimate of 206 by 137 um assumed 6,500 um2 of cells.
 
 - North band: the four 84 um line macros stand on the north edge, two either side of the
   reconstruction cluster, pins facing it. The cluster sits north of centre under the ``out_`` pins.
