@@ -447,7 +447,7 @@ module syntax_parser
   logic t8x8_q;
   logic [1:0] pred16_q;
   logic [1:0] pred_chroma_q;
-  logic [3:0] mode_q [16];
+  logic [15:0][3:0] mode_q;
   logic [3:0] cbp_luma_q;
   logic [1:0] cbp_chroma_q;
   logic [15:0] cbf_luma_q;
@@ -1656,8 +1656,8 @@ module syntax_parser
   end
 
   // DC LEVELS
-  logic [17:0] dc_luma_q [16];
-  logic [17:0] dc_chroma_q [16];
+  logic [15:0][17:0] dc_luma_q;
+  logic [15:0][17:0] dc_chroma_q;
   logic dc_clear;
 
   assign dc_clear = mb_begin || conceal_emit;
@@ -1731,11 +1731,14 @@ module syntax_parser
   // after an 8x8 block is free first.
   logic [3:0][4:0] base_q;
   logic [15:0] pending_set;
+  logic [5:0] pending_top;
   logic [3:0] flush_word;
   logic flush_go;
   logic [4:0] block_base;
 
-  assign flush_word = highest_bit64({48'd0, pending_q})[3:0];
+  // The index goes through its own wire because Icarus takes no select on a function result.
+  assign pending_top = highest_bit64({48'd0, pending_q});
+  assign flush_word = pending_top[3:0];
 
   always_comb begin
     case (lw_cat_q)
@@ -1873,7 +1876,7 @@ module syntax_parser
     mb_info.t8x8 = t8x8_q;
     mb_info.pred16 = pred16_q;
     mb_info.pred_chroma = pred_chroma_q;
-    for (int i = 0; i < 16; i++) mb_info.pred4[i] = mode_q[i];
+    mb_info.pred4 = mode_q;
     mb_info.avail_left = avail_q[0];
     mb_info.avail_top = avail_q[1];
     mb_info.avail_topleft = avail_q[2];
@@ -1887,11 +1890,9 @@ module syntax_parser
     mb_info.cbf_cr = cbf_cr_q;
     mb_info.cbf_cb_dc = cbf_dc_q[1];
     mb_info.cbf_cr_dc = cbf_dc_q[2];
-    for (int i = 0; i < 16; i++) mb_info.dc_luma[i] = dc_luma_q[i];
-    for (int i = 0; i < 8; i++) begin
-      mb_info.dc_cb[i] = dc_chroma_q[i];
-      mb_info.dc_cr[i] = dc_chroma_q[i + 8];
-    end
+    mb_info.dc_luma = dc_luma_q;
+    mb_info.dc_cb = dc_chroma_q[7:0];
+    mb_info.dc_cr = dc_chroma_q[15:8];
   end
 
   // GROUP HINT
