@@ -36,6 +36,25 @@ behaviour-preserving fixes.
 - Clock tree, routing, GDS and the whole sign-off run in both modes.
 - IR drop, hold at the fast corner, DRC and LVS: need the routed database.
 
+## Known limits and weaknesses
+
+- AC coefficient levels are held in 16 bits and saturate beyond them (status bit 20). The standard
+  allows larger AC levels only with scaling weights far below flat at QP'Y below 6. The DC levels of
+  Intra 16x16 and chroma are kept at 18 bits.
+- A decision on a new context costs the engine two cycles, so the sustained figure (370 cycles per MB)
+  has about 10% margin. The plan's look-ahead second bin is not built.
+- The design counts about 84,000 cells against the plan's 50,000; the context cache, the residual path
+  and the MB record registers are each about twice their estimates.
+- The power virus keeps reconstruction 41% busy and the engine 61% busy; reconstruction cannot be kept
+  busier while parsing takes about 300 cycles per MB.
+- The bench cannot make a BIST fail (it does not reach inside the block); the BIST unit bench injects
+  four macro faults instead.
+- Two mutants survive the bench: a PCM MB that runs out of payload (the parser unit bench catches it)
+  and a hinted context fill that is dropped, which changes only timing.
+- The four-state check on a synthesized netlist fails on X-pessimism of the gate models: synthesis
+  folds two of the parser's resets into a gate that reads q and not q. Two-state evaluation of those
+  cones shows them reset; the check stays a listed miss until the netlist run passes.
+
 ## Using the repository
 
 The project needs these tools, all installed on the build machine: `signoff` (the sign-off command),
