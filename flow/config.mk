@@ -44,7 +44,6 @@ export SKIP_REPORT_METRICS ?= 0
 # Each stage's settings have a file of their own, so that a change there reruns only that stage on.
 include $(FLOW_DIR)/floorplan.mk
 include $(FLOW_DIR)/place.mk
-
-# The clock tree stage is still to come. Before clock_tree_synthesis the macros' clock pins come off
-# the tree and are joined to the register tree after it, since the tree builder would otherwise give
-# them a macro tree of their own. scan_enable.tcl must also run before its repairs.
+include $(FLOW_DIR)/cts.mk
+include $(FLOW_DIR)/route.mk
+include $(FLOW_DIR)/final.mk

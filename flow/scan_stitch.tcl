@@ -68,18 +68,17 @@ foreach segments [scan_chain_plan $domain_counts] {
 }
 
 # SCAN PORTS
-# Chains are matched to the scan pins in order of x, since the floorplan spreads scan_in and scan_out
-# from west to east.
-proc pins_by_x {block name} {
+# Chain i runs from scan_in[i] to scan_out[i], and the chains are numbered from west to east. The floorplan
+# spreads both buses west to east in index order, so each chain starts and ends near its own strip.
+proc pins_by_index {block name} {
   set pins {}
   for {set index 0} {$index < $::scan_chain_count} {incr index} {
-    set bterm [$block findBTerm "$name\[$index\]"]
-    lappend pins [list [lindex [$bterm getFirstPinLocation] 1] $bterm]
+    lappend pins [$block findBTerm "$name\[$index\]"]
   }
-  return [lmap pin [lsort -integer -index 0 $pins] {lindex $pin 1}]
+  return $pins
 }
-set scan_inputs [pins_by_x $block scan_in]
-set scan_outputs [pins_by_x $block scan_out]
+set scan_inputs [pins_by_index $block scan_in]
+set scan_outputs [pins_by_index $block scan_out]
 
 # The port buffers come from buffer_ports. A scan_in port with no load got none, so one is added here;
 # the tie cell that held a scan_out port low is removed and the last flop drives the port's buffer.

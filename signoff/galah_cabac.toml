@@ -1,10 +1,23 @@
 include = ["signoff/galah_cabac.limits.toml", "signoff/galah_cabac.bumps.toml"]
 design = "design.json"
 
+# The flat block has about 90,000 cells, so every tool gets four times its usual time.
+patience = 4
+
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/galah_cabac/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/galah_cabac/base/6_final.odb"
-gds = "build/flow/results/asap7/galah_cabac/base/6_final.gds"
+synth = "build/flow/results/asap7/galah_cabac/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/galah_cabac/$variant/6_final.odb"
+gds = "build/flow/results/asap7/galah_cabac/$variant/6_final.gds"
+
+# POWER
+# The virus run's steady part, after the configuration load, as the bench prints it.
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
 
 # MODES
 [[mode]]
@@ -64,6 +77,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "Scan flops replace the plain flops after the floorplan and are stitched into 16 chains after global placement, so the RTL has the scan ports but not the chains."
+
+# LOCKUP LATCHES
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "A DLLx1 lockup latch joins the core_clk part of a scan chain to its fab_clk part, so that the shift holds against the skew between the two trees."
 
 # RESETS
 [[crossing]]

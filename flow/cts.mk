@@ -1,0 +1,12 @@
+# CLOCK TREE
+# Timing repair after the tree runs in cts_end.tcl, once the SDC has been read again for the port budgets.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_start.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_end.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Hold is repaired at both corners with a small margin over the SDC's 8 ps uncertainty. Every scan flop's
+# SI path is a hold path, so a larger margin costs thousands of buffers.
+export HOLD_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 0

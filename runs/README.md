@@ -8,3 +8,12 @@ Each run that decided something has a short record beside this table.
 |---|---|---|---|---|---|---|---|---|---|---|---|
 | synth-1 | RTL as of 04:55, four lanes | synthesis | | | | | | | 87,200 | | [trial_recon_lanes.rst](trial_recon_lanes.rst) |
 | place-1 | frozen copy of 06:17, four lanes | detailed placement | -20.8 | -104.7 | 0.0 | not judged | 0.19 at the end of global placement (density overflow) | not run | 84,346 synthesized, 82,350 placed | 52.0% | [place_1.rst](place_1.rst) |
+| cts-1 | frozen copy of 06:17 | clock tree, stopped in hold repair | +0.9 | 0 | met | -182.5 at FF before repair | | | | | [cts_1.rst](cts_1.rst) |
+| cts-2 | frozen copy of 06:17 | clock tree and repair | -2.2 | -2.2 | met | +4.9 at FF | | | 89,869 | | [cts_1.rst](cts_1.rst) |
+| grt-1 | frozen copy of 06:17 | global route, stopped in hold repair | +0.4 | 0 | met | -15.5 at FF, not converging | 0 | | | | [grt_1.rst](grt_1.rst) |
+| grt-2 | frozen copy of 06:17 | global route without repair | -130.8 | -3,837.1 | met | -33.0 at FF | 0 | | | | [grt_1.rst](grt_1.rst) |
+| grt-3 | frozen copy of 06:17 | global route, bounded repair | -1.9 | -3.0 | met | -0.6 at FF | 0 | | 90,130 | | [grt_1.rst](grt_1.rst) |
+| route-1 | frozen copy of 06:17 | detailed route, stopped in its second iteration | | | | | 0 | 32,763 router markers after the first iteration | 90,130 | | [route_1.rst](route_1.rst) |
+| base-1 | commit 0564b5f | global route (detailed route stopped in pin access) | -4.6 | -12.3 | not read | 0.0 at FF | 0 | not run | 84,047 synthesized, 89,799 after global route | 52.0% | [route_1.rst](route_1.rst) |
+| signoff-1 | commit 0564b5f | whole sign-off on base-1's global-routed database: SIGNOFF FAIL, 15 checks pass | not run | not run | not run | not run | 0 | no marker outside stock rules (85 of 425 windows), every signal net open | 84,037 synthesized | 52.0% | [signoff_1.rst](signoff_1.rst) |
+| base-2 | commit 0564b5f | detailed route limited to one iteration, still running at the end of the pass | | | | | 0 | 16,589 router markers at 90% of the iteration | | | [route_1.rst](route_1.rst) |
