@@ -7,9 +7,10 @@ valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GH
 
 ![placed layout](runs/layout_place.png)
 
-The design is not signed off. The RTL, its bench and the flow through placement are in place; clock
-tree, routing, GDS and the whole sign-off run are still to come, and every open item is listed below
-and in `signoff/pending`.
+The design is not signed off. The RTL, its bench and the flow through global routing are in place,
+and the whole sign-off has run once, on a global-routed database (run `signoff-1`, `SIGNOFF FAIL`
+with 15 checks passing). Detailed routing has not finished yet, so the timing, power, IR-drop, routing
+and LVS checks could not judge the layout. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -23,8 +24,13 @@ and in `signoff/pending`.
 | SLVT share | at most 28% of cells | 5.4% of 82,350 placed cells | `place-1` |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 | sign-off `mutants` |
-| static IR drop at virus power | 2.4% per rail | not yet measured | |
-| hold at FF | met | not yet measured | |
+| `core_clk` setup at SS, global routes | met after routing | -4.6 ps (TNS -12.3 ps), flow's estimate | `base-1` |
+| hold at FF, global routes | met | 0.0 ps, flow's estimate | `base-1` |
+| global-route overflow | none | 0 | `base-1` |
+| gate-level bench, equivalence, crossings, structure, DRC | pass | pass | `signoff-1` |
+| RTL against the netlist (sign-off `rtl`) | pass | 3,802 of 12,789 registers unproved | `signoff-1` |
+| static IR drop at virus power | 2.4% per rail | not yet measured: no routed database | |
+| router markers after detailed routing | 0 | not finished: 32,763 after the first iteration of `route-1` | `route-1` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
 stage, slack, overflow, DRC count and area. The bench, coverage and mutant figures were made on the
@@ -33,8 +39,19 @@ behaviour-preserving fixes.
 
 ## What is open
 
-- Clock tree, routing, GDS and the whole sign-off run in both modes.
-- IR drop, hold at the fast corner, DRC and LVS: need the routed database.
+- Detailed routing: the first iteration leaves about 33,000 markers, nine in ten on M2 and M3, and a
+  full run takes over an hour and about 30 GB. The next try raises the global router's M2 and M3
+  adjustment.
+- Sign-off timing in both modes, power, IR drop and LVS: they need the routed database.
+- Sign-off `rtl`: 60 registers of the prediction unit are proved different from the RTL and 291 are
+  undecided, although `equiv` and the gate-level bench pass on the same netlist; the cause is not traced.
+- The four-state check on the netlist: control outputs turn X after the first packet (see below).
+- RTL freeze is not declared, because the `rtl` finding may call for an RTL change.
+- `u_transform.mode_8x8` fans out to thousands of loads through six buffers (about 640 ps); it needs
+  register copies in the RTL.
+
+The block is flat: one level, one sign-off configuration, so there is no flat timing across levels to
+write.
 
 ## Known limits and weaknesses
 
@@ -63,11 +80,12 @@ Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through global placement, the early sign-off run and the floorplan check |
+| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through placement, the early sign-off run and the floorplan check (about 35 minutes on four cores, over the 20-minute aim) |
 | `make place` | synthesis, floorplan and placement into `build/` |
+| `make final` | every stage to the final database and GDS |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | the unit benches of each RTL unit |
-| `make signoff` | every stage to GDS and the whole sign-off run (hours; not in CI) |
+| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks (hours; not in CI; not yet run end to end) |
 
 `build/` holds everything that is built; it may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.
