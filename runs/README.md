@@ -16,4 +16,4 @@ Each run that decided something has a short record beside this table.
 | route-1 | frozen copy of 06:17 | detailed route, stopped in its second iteration | | | | | 0 | 32,763 router markers after the first iteration | 90,130 | | [route_1.rst](route_1.rst) |
 | base-1 | commit 0564b5f | global route (detailed route stopped in pin access) | -4.6 | -12.3 | not read | 0.0 at FF | 0 | not run | 84,047 synthesized, 89,799 after global route | 52.0% | [route_1.rst](route_1.rst) |
 | signoff-1 | commit 0564b5f | whole sign-off on base-1's global-routed database: SIGNOFF FAIL, 15 checks pass | not run | not run | not run | not run | 0 | no marker outside stock rules (85 of 425 windows), every signal net open | 84,037 synthesized | 52.0% | [signoff_1.rst](signoff_1.rst) |
-| base-2 | commit 0564b5f | detailed route limited to one iteration, still running at the end of the pass | | | | | 0 | 16,589 router markers at 90% of the iteration | | | [route_1.rst](route_1.rst) |
+| base-2 | commit 0564b5f | detailed route limited to one iteration; the process ended at 90% of the iteration without writing a database, when the work that started it stopped | | | | | 0 | 16,589 router markers at 90% of the iteration | | | [route_1.rst](route_1.rst) |
