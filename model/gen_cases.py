@@ -346,6 +346,18 @@ def case_errors():
     stop = parse_slice(b"\x00\x00", 0, 4, 2, 2, 14, 0, 0, 1, TABLE, 10, 10).error_address
     require(stop == 0, "errors: escape error slice must stop in its first MB, stopped at %s" % stop)
     case.status()
+
+    # a packet that ends 100 samples and 8 bits into the luma of an I_PCM MB, then the next picture
+    mbs = generator_10.slice_mbs(0, 4, 16, kinds=["4x4", "pcm", "16x16", "8x8"])
+    data = case.encode(mbs, 0, 16)
+    finder = PcmStartParser(data, 0, 4, 2, 2, 16, 0, 0, 1, TABLE, 10, 10)
+    require(finder.run().error_address is None and len(finder.pcm_bytes) == 1, "errors: PCM slice")
+    cut = data[:finder.pcm_bytes[0] + 126]
+    starved = case.slice(mbs, 0, 16, data=cut, expect_error=1)
+    require(parse_slice(starved, 0, 4, 2, 2, 16, 0, 0, 1, TABLE, 10, 10).reason == "payload ran out",
+            "errors: PCM slice must run out of payload")
+    case.slice(generator_10.slice_mbs(0, 4, 18, kinds=["8x8", "pcm", "4x4", "16x16"]), 0, 18)
+    case.status()
     model = case.run()
 
     words = status_words(case)
@@ -353,12 +365,25 @@ def case_errors():
     require(words[0] >> 48 == 4 - short_stop, "errors: first concealment count")
     require(error_bits(words[1]) == {ERROR_DECODE}, "errors: second status %x" % words[1])
     require(error_bits(words[2]) == {ERROR_SATURATE, ERROR_CONFIG, ERROR_DECODE, ERROR_HEADER, ERROR_PAYLOAD},
-            "errors: last status %x" % words[2])
-    require(model.pictures == 7, "errors: pictures %d" % model.pictures)
+            "errors: third status %x" % words[2])
+    require(error_bits(words[3]) == {ERROR_DECODE} and words[3] >> 48 == 3, "errors: PCM status %x" % words[3])
+    require(model.pictures == 9, "errors: pictures %d" % model.pictures)
     saturated = [address for picture, address in model.nonconforming]
     require(saturated == [0], "errors: ranges %s" % model.nonconforming)
-    case.info["concealed_in_last_status"] = words[2] >> 48
+    case.info["concealed_in_last_status"] = words[-1] >> 48
     return case
+
+
+class PcmStartParser(SliceParser):
+    """Records the byte at which the samples of each I_PCM MB begin."""
+
+    def __init__(self, *arguments):
+        super().__init__(*arguments)
+        self.pcm_bytes = []
+
+    def _pcm(self, mb):
+        self.pcm_bytes.append((self.reader.position + 7) // 8)
+        super()._pcm(mb)
 
 
 # BIST

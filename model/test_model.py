@@ -161,6 +161,22 @@ class BlockModelTest(unittest.TestCase):
         self.assertEqual(len(outputs), 4 * 128 + 1)
         self.assertEqual(outputs[-1] >> 16 & 0xFF, 0b110)
 
+    def test_pcm_samples_cut_short(self):
+        model = self.start(2, 1, 10)
+        generator = SyntaxGenerator(7, 2, 1, 10, 10)
+        mbs = generator.slice_mbs(0, 2, 26, 0, 0, True, ["4x4", "pcm"])
+        data, _ = encode_slice(mbs, 0, 2, 1, 26, TABLE, True, 10, 10)
+        self.assertIsNone(parse_slice(data, 0, 2, 2, 1, 26, 0, 0, 1, TABLE, 10, 10).error_address)
+
+        # 640 bytes of 10-bit samples end the slice, so this cut falls inside them
+        cut = data[:len(data) - 300]
+        short = parse_slice(cut, 0, 2, 2, 1, 26, 0, 0, 1, TABLE, 10, 10)
+        self.assertEqual((short.error_address, short.reason, len(short.mbs)), (1, "payload ran out", 1))
+
+        outputs = model.run(slice_packet(0, 2, 26, 0, 0, 1, cut) + status_packet())
+        self.assertEqual(len(outputs), 2 * 128 + 1)
+        self.assertEqual(outputs[-1], STATUS | 1 << 48 | 0xA << 40 | 1 << 32 | 2 << 24 | 1 << 19 | 0x1800)
+
     def test_scaling_list_errors_and_bist(self):
         model = self.start()
         outputs = model.run(scaling_packet([16] * 16, [16] * 16, [0] * 16, [16] * 64) + bist_packet()
