@@ -526,6 +526,7 @@ module engine_tb;
   int cover_clash;
   int cover_demand;
   int cover_hinted;
+  int cover_waited;
   int cover_init_fill;
   int cover_repeat;
   int cover_lookup;
@@ -542,6 +543,7 @@ module engine_tb;
     cover_clash = 0;
     cover_demand = 0;
     cover_hinted = 0;
+    cover_waited = 0;
     cover_init_fill = 0;
     cover_repeat = 0;
     cover_lookup = 0;
@@ -550,6 +552,21 @@ module engine_tb;
     cover_cycles = 0;
     cover_miss_wait = 0;
     cover_decoded = 0;
+  end
+
+  // HINT THAT WAITED FOR A SET
+  // A hint that finds no free set is kept until a set frees or a newer hint or a miss
+  // replaces it. Its later fill is counted, because the top-level cases never reach it.
+  logic hint_waiting;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      hint_waiting = 1'b0;
+    end else begin
+      cover_waited += int'(hint_waiting && u_store.fill_start && !u_store.want_demand);
+      hint_waiting = u_store.want_valid && !u_store.want_demand && !u_store.want_cached && !u_store.fill_start
+                     && !u_store.demand && !u_store.hint;
+    end
   end
 
   always @(posedge clk) begin
@@ -572,8 +589,8 @@ module engine_tb;
   end
 
   task automatic finish_run();
-    $display("COVER writeback %0d swap %0d abort %0d clash %0d demand %0d hinted %0d init_fill %0d repeat %0d lookup %0d bit_stall %0d busy %0d",
-             cover_writeback, cover_swap, cover_abort, cover_clash, cover_demand, cover_hinted, cover_init_fill,
+    $display("COVER writeback %0d swap %0d abort %0d clash %0d demand %0d hinted %0d waited %0d init_fill %0d repeat %0d lookup %0d bit_stall %0d busy %0d",
+             cover_writeback, cover_swap, cover_abort, cover_clash, cover_demand, cover_hinted, cover_waited, cover_init_fill,
              cover_repeat, cover_lookup, cover_bit_stall, cover_busy);
     $display("THROUGHPUT %0d bins in %0d cycles with a request waiting or in flight, %0d of them waiting for a fill", cover_decoded, cover_cycles, cover_miss_wait);
     if (expected.size() != 0) begin

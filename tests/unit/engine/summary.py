@@ -17,7 +17,7 @@ for log in sys.argv[1:]:
 
 # Every cache scenario must occur somewhere in the run, or the run shows nothing about it.
 print('scenarios: ' + ', '.join('%s %d' % item for item in totals.items()))
-for name in ('writeback', 'swap', 'abort', 'clash', 'demand', 'hinted', 'init_fill', 'repeat', 'lookup', 'bit_stall'):
+for name in ('writeback', 'swap', 'abort', 'clash', 'demand', 'hinted', 'waited', 'init_fill', 'repeat', 'lookup', 'bit_stall'):
     if totals.get(name, 0) == 0:
         print('scenario %s never occurred' % name)
         failed += 1

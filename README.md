@@ -23,7 +23,7 @@ and LVS checks could not judge the layout. Every miss stands in `signoff/pending
 | `fab_clk` setup at SS, placed | WNS at least -50 ps | met | `place-1` |
 | SLVT share | at most 28% of cells | 5.4% of 82,350 placed cells | `place-1` |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one proved equivalent) | sign-off `mutants` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one proved equivalent, one survivor) | sign-off `mutants` |
 | `core_clk` setup at SS, global routes | met after routing | -4.6 ps (TNS -12.3 ps), flow's estimate | `base-1` |
 | hold at FF, global routes | met | 0.0 ps, flow's estimate | `base-1` |
 | global-route overflow | none | 0 | `base-1` |
@@ -66,7 +66,15 @@ write.
   busier while parsing takes about 300 cycles per MB.
 - The bench cannot make a BIST fail (it does not reach inside the block); the BIST unit bench injects
   four macro faults instead.
-- One mutant survives the bench: a hinted context fill that is dropped, which changes only timing.
+- One mutant survives the bench: the context store forgets a group hint after one cycle instead of
+  keeping it until a set is free (`want_cached` stuck at 1 in `context_store`). In no bench run does
+  the RTL fill from a hint that has waited, so the mutant changes no output word and no cycle (370
+  cycles per MB in both). Such a hint waits behind a fill of an earlier guess, for example the
+  4x4 luma group before `transform_size_8x8_flag` or an I_16x16 `mb_type` is known, and ends with a
+  miss on the same group or a newer hint. The engine unit bench reaches the case and fails on the
+  mutant, with no waited hint filled in 20 seeds against 43 in the RTL. The same wait is a
+  weakness: a corrected hint does not prefetch in the bench runs, and its group costs a full fill at
+  the miss.
   A PCM MB that runs out of payload is now caught by the `errors` case, in which a slice packet ends
   inside the samples of an I_PCM MB.
 - The four-state check on a synthesized netlist fails on X-pessimism of the gate models: synthesis
