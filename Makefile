@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_VARIANT ?= base
 DESIGN_JSON ?= design.json
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 
 BUILD := build/flow
 RESULTS := $(BUILD)/results/asap7/galah_cabac/$(FLOW_VARIANT)
@@ -30,8 +30,8 @@ PLACE_INPUTS = $(HASHES)/floorplan flow/config.mk flow/place.mk flow/scan_common
 	flow/dma_place.tcl flow/global_place_start.tcl flow/global_place_end.tcl flow/detail_place_end.tcl
 CTS_INPUTS = $(HASHES)/place flow/config.mk flow/cts.mk flow/cts_start.tcl flow/cts_end.tcl flow/scan_enable.tcl \
 	flow/corner_slack.tcl constraints/func.sdc
-GRT_INPUTS = $(HASHES)/cts flow/config.mk flow/route.mk flow/global_route_end.tcl flow/corner_slack.tcl
-ROUTE_INPUTS = $(HASHES)/grt flow/config.mk flow/route.mk
+GRT_INPUTS = $(HASHES)/cts flow/config.mk flow/route.mk flow/global_route_start.tcl flow/global_route_end.tcl flow/corner_slack.tcl
+ROUTE_INPUTS = $(HASHES)/grt flow/config.mk flow/route.mk flow/detail_route_start.tcl
 FINAL_INPUTS = $(HASHES)/route flow/config.mk flow/final.mk flow/final_start.tcl flow/final_end.tcl flow/corner_slack.tcl
 
 .PHONY: all synth floorplan place cts grt route final check-floorplan check-floorplan-bad bumps timing-place FORCE
@@ -196,6 +196,8 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) -C tests/vt share DESIGN=$(CURDIR)/$(RESULTS)/6_final.odb || failed="$$failed slvt-share"; \
 	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk \
 		|| failed="$$failed floorplan"; \
+	$(MAKE) ir-maps || failed="$$failed ir-maps"; \
+	$(MAKE) check-faults || failed="$$failed check-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every part passed"
 
@@ -230,9 +232,12 @@ slvt-share: $(RESULTS)/3_place.odb
 	$(MAKE) -C tests/vt share DESIGN=$(CURDIR)/$(RESULTS)/3_place.odb
 
 # Each own check must fail on its bad input; a target that fails for another reason shows in its log.
-check-faults:
+check-faults: $(RESULTS)/3_place.odb
 	! $(MAKE) -C tests/fourstate bad
 	! $(MAKE) -C tests/vt bad
+	! $(MAKE) -C tests/scan bad NETLIST=$(CURDIR)/$(RESULTS)/3_place.odb
+	mkdir -p build/scripts/ir
+	! python3 flow/ir_map.py tests/cases/ir_no_nodes.csv build/scripts/ir/bad.png
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design, bench, mutant and coverage checks; the flow through placement; the early

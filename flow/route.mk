@@ -1,4 +1,13 @@
 # GLOBAL ROUTE
 # The stock incremental repair is replaced by global_route_end.tcl, which bounds the hold repair.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_end.tcl
+
+# DETAILED ROUTE
+# The router's first iterations take about half an hour each at this size, so the run is bounded and
+# writes its database with whatever markers are left. Each antenna round reroutes from pin access.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/detail_route_start.tcl
+export DETAILED_ROUTE_THREADS = 12
+export DETAILED_ROUTE_END_ITERATION = 12
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

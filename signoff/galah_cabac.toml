@@ -102,3 +102,9 @@ scheme = "other"
 from = ["core_rst_n", "fab_rst_n"]
 modes = ["shift"]
 reason = "In shift mode scan_mode makes each reset pin drive its reset net directly, past the synchronizer, and the tester drives it like a scan pin."
+
+# OUTLINE
+# The outline was frozen with the RTL: a die of 246.78 by 166.05 um around a core of 242.46 by 161.73 um.
+[[goal]]
+figure = "die_area_um2"
+max = 40978
