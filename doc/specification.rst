@@ -211,6 +211,12 @@ is 242.7 by 161.7 um. The plan's estimate of 206 by 137 um assumed 6,500 um2 of 
 - Macros are flush with the core edge or at least 14 um from it, because shorter rows get no taps.
   Channels between macros are at least 10 um wide and carry soft blockages, or the macros abut.
 
+Every cell pin is reached on M2 and M3, so the global router keeps those layers freer than the
+platform does. It derates M2 by 50%, M3 by 40% and M4 to M7 by 20%, against 25% on every layer in the
+stock flow. In run ``base-3`` this took a quarter of the wire off M2 with no overflow (see the run
+records). The placer keeps the stock derating, since at these values it inflates the cells of a flat
+block.
+
 Power grid and IR drop
 ----------------------
 
