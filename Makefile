@@ -232,12 +232,20 @@ slvt-share: $(RESULTS)/3_place.odb
 	$(MAKE) -C tests/vt share DESIGN=$(CURDIR)/$(RESULTS)/3_place.odb
 
 # Each own check must fail on its bad input; a target that fails for another reason shows in its log.
+# Each must fail for the reason its bad input plants, not because it could not run, so the failure line
+# is looked for in its output.
+FAULTS := build/scripts/faults
+
 check-faults: $(RESULTS)/3_place.odb
-	! $(MAKE) -C tests/fourstate bad
-	! $(MAKE) -C tests/vt bad
-	! $(MAKE) -C tests/scan bad NETLIST=$(CURDIR)/$(RESULTS)/3_place.odb
-	mkdir -p build/scripts/ir
-	! python3 flow/ir_map.py tests/cases/ir_no_nodes.csv build/scripts/ir/bad.png
+	mkdir -p $(FAULTS)
+	! $(MAKE) -C tests/fourstate bad > $(FAULTS)/fourstate.log 2>&1
+	grep "^FOURSTATE FAIL .* is x" $(FAULTS)/fourstate.log
+	! $(MAKE) -C tests/vt bad > $(FAULTS)/vt.log 2>&1
+	grep "^SLVT FAIL share above" $(FAULTS)/vt.log
+	! $(MAKE) -C tests/scan bad NETLIST=$(CURDIR)/$(RESULTS)/3_place.odb > $(FAULTS)/scan.log 2>&1
+	grep "^SCAN FAIL scan_out\[" $(FAULTS)/scan.log
+	! python3 flow/ir_map.py tests/cases/ir_no_nodes.csv $(FAULTS)/ir_bad.png > $(FAULTS)/ir.log 2>&1
+	grep "no nodes" $(FAULTS)/ir.log
 
 # CONTINUOUS INTEGRATION
 # Sign-off's lock, design, bench, mutant and coverage checks; the flow through placement; the early
