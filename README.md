@@ -7,48 +7,50 @@ valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GH
 
 ![placed layout](runs/layout_place.png)
 
-The design is not signed off. The RTL, its bench and the flow through global routing are in place,
-and the whole sign-off has run once, on a global-routed database (run `signoff-1`, `SIGNOFF FAIL`
-with 15 checks passing). Detailed routing has not finished yet, so the timing, power, IR-drop, routing
-and LVS checks could not judge the layout. Every miss stands in `signoff/pending` with its figure.
+The design is not signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the committed flow has
+taken it from synthesis to a routed database (run `base-3`). Detailed routing is bounded to its first
+two iterations, because each takes about 50 minutes at this size, so the routed database still holds
+router markers. Every miss stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, sustained 206-bit MBs | at most 411 cycles per MB | 370 | bench `+test=sustained` |
-| standard cells | at most 100,000 (plan 50,000) | 84,346 after synthesis | `place-1` |
-| starting utilization | 52% | 52.0% (core 242.7 x 161.7 um) | `place-1` |
-| `core_clk` setup at SS, placed | WNS at least -62 ps (5% of 1.25 ns) | -20.8 ps | `place-1` |
-| `fab_clk` setup at SS, placed | WNS at least -50 ps | met | `place-1` |
-| SLVT share | at most 28% of cells | 5.4% of 82,350 placed cells | `place-1` |
+| standard cells | at most 100,000 (plan 50,000) | 84,047 after synthesis | `base-3` |
+| starting utilization | 52% | 51.97% (core 242.46 x 161.73 um) | `base-3` |
+| `core_clk` setup at SS, placed | WNS at least -62 ps (5% of 1.25 ns) | -31.9 ps | `base-3` |
+| `fab_clk` setup at SS, placed | WNS at least -50 ps | met | `base-3` |
+| `core_clk` setup at SS, global routes | met after routing | -13.3 ps (TNS -19.4 ps), flow's estimate | `base-3` |
+| hold at FF, global routes | met | +0.1 ps, flow's estimate | `base-3` |
+| global-route overflow | none | 0 | `base-3` |
+| scan chains | 16, lengths within one flop | 16 of 852 to 853 flops, one lockup latch | `base-3` |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one proved equivalent, one survivor) | sign-off `mutants` |
-| `core_clk` setup at SS, global routes | met after routing | -4.6 ps (TNS -12.3 ps), flow's estimate | `base-1` |
-| hold at FF, global routes | met | 0.0 ps, flow's estimate | `base-1` |
-| global-route overflow | none | 0 | `base-1` |
-| gate-level bench, equivalence, crossings, structure, DRC | pass | pass | `signoff-1` |
-| RTL against the netlist (sign-off `rtl`) | pass | 3,802 of 12,789 registers unproved | `signoff-1` |
-| static IR drop at virus power | 2.4% per rail | not yet measured: no routed database | |
-| router markers after detailed routing | 0 | not finished: 32,763 after the first iteration of `route-1` | `route-1` |
+| RTL against the netlist (sign-off `rtl`) | pass | 3,801 of 12,789 registers unproved | `rtl-probe` |
+| router markers after detailed routing | 0 | 26,932 after the first iteration of `base-3`; the second ran to 80% at 7,847 | `base-3` |
+| static IR drop at virus power | 2.4% per rail | not yet measured: the whole sign-off run on `base-3` had not ended | |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
-stage, slack, overflow, DRC count and area. The bench, coverage and mutant figures were made on the
-RTL of commit 8cdbfd6; `place-1` used a copy of the RTL from before the last two
-behaviour-preserving fixes.
+stage, slack, overflow, DRC count and area. The bench, coverage and mutant figures are from sign-off
+runs on the frozen RTL.
 
 ## What is open
 
-- Detailed routing: the first iteration leaves about 33,000 markers, nine in ten on M2 and M3, and a
-  full run takes over an hour and about 30 GB. The next try raises the global router's M2 and M3
-  adjustment.
-- Sign-off timing in both modes, power, IR drop and LVS: they need the routed database.
-- Sign-off `rtl`: 60 registers of the prediction unit are proved different from the RTL and 291 are
-  undecided, although `equiv` and the gate-level bench pass on the same netlist; the cause is not traced.
-- The four-state check on the netlist: control outputs turn X after the first packet (see below).
-- RTL freeze is not declared, because the `rtl` finding may call for an RTL change.
-- `u_transform.mode_8x8` fans out to thousands of loads through six buffers (about 640 ps); it needs
-  register copies in the RTL.
+- Detailed routing to no marker. Each of the router's first two iterations takes about 50 minutes and
+  30 GB here, so the stage stops after them and the database keeps the markers left. The global router
+  now keeps M2 and M3 freer (a quarter less wire on M2), which cut the first iteration's markers from
+  32,763 to 26,932.
+- The whole sign-off run on the routed database of `base-3`: timing in both modes with extracted
+  parasitics, power, IR drop, routing and LVS. Until it has run, the rows of `signoff/pending` give the
+  earlier figures.
+- Three RTL and synthesis changes with reasons from reports wait for the next synthesis
+  (`runs/rtl_freeze.rst`): the parser's position registers for the four-state netlist run, and
+  synthesis that keeps register names and encodings for sign-off `rtl`. In a trial on a copy they took
+  `rtl` to 0 unproved registers and the placed setup WNS to 0.0 ps; the register copies of
+  `u_transform.mode_8x8` are not yet written.
+- The hand-off views (LEF, Liberty, SPEF) have no make target yet; the flow writes the GDS, the final
+  netlist and its SDC.
 
 The block is flat: one level, one sign-off configuration, so there is no flat timing across levels to
 write.
@@ -66,20 +68,20 @@ write.
   busier while parsing takes about 300 cycles per MB.
 - The bench cannot make a BIST fail (it does not reach inside the block); the BIST unit bench injects
   four macro faults instead.
-- One mutant survives the bench: the context store forgets a group hint after one cycle instead of
-  keeping it until a set is free (`want_cached` stuck at 1 in `context_store`). In no bench run does
-  the RTL fill from a hint that has waited, so the mutant changes no output word and no cycle (370
-  cycles per MB in both). Such a hint waits behind a fill of an earlier guess, for example the
-  4x4 luma group before `transform_size_8x8_flag` or an I_16x16 `mb_type` is known, and ends with a
-  miss on the same group or a newer hint. The engine unit bench reaches the case and fails on the
-  mutant, with no waited hint filled in 20 seeds against 43 in the RTL. The same wait is a
-  weakness: a corrected hint does not prefetch in the bench runs, and its group costs a full fill at
-  the miss.
-  A PCM MB that runs out of payload is now caught by the `errors` case, in which a slice packet ends
-  inside the samples of an I_PCM MB.
-- The four-state check on a synthesized netlist fails on X-pessimism of the gate models: synthesis
-  folds two of the parser's resets into a gate that reads q and not q. Two-state evaluation of those
-  cones shows them reset; the check stays a listed miss until the netlist run passes.
+- One mutant survives the bench: `want_cached` stuck at 1 in `context_store`, which drops a group
+  hint that has to wait for a free cache set. No bench run fills from such a hint, so the mutant
+  changes no output word and no cycle (370 cycles per MB in both). The hint waits behind the fill of
+  an earlier guess (the 4x4 luma group before `transform_size_8x8_flag` or an I_16x16 `mb_type` is
+  known) and ends in a miss on the same group. The engine unit bench reaches the case and fails on the
+  mutant. The same wait is a weakness: a corrected hint does not prefetch, and its group costs a full
+  fill at the miss.
+- A slice packet that ends after the samples of an I_PCM MB but before the 9 bits with which the engine
+  restarts is not in the bench. The model conceals that MB; the RTL's behaviour there is unchecked.
+- The four-state check fails on every netlist of the frozen RTL: synthesis folds the reset of eight
+  parser position registers into a multiplexer selected by the register's own output, and the gate
+  models keep X there although every real value resets them (a SAT run on the netlist proves it). The
+  RTL recoding that removes this structure is the first change after the freeze
+  (`runs/netlist_checks_1.rst`).
 
 ## Using the repository
 
@@ -89,12 +91,13 @@ Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through placement, the early sign-off run and the floorplan check (about 35 minutes on four cores, over the 20-minute aim) |
+| `make ci` | the test command: lock, design and bench checks, mutants and coverage, the flow through placement, the early sign-off run and the floorplan check (about 30 minutes, over the 20-minute aim) |
+| `make check-faults` | each own check on its bad input, passing only when each fails for the planted reason |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make final` | every stage to the final database and GDS |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | the unit benches of each RTL unit |
-| `make signoff` | every stage to GDS, the whole sign-off run and the project's own checks (hours; not in CI; not yet run end to end) |
+| `make signoff` | every stage to GDS, the whole sign-off run, the IR maps and the project's own checks with their bad inputs (about five hours on eight threads; not in CI) |
 
 `build/` holds everything that is built; it may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.

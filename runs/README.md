@@ -17,3 +17,6 @@ Each run that decided something has a short record beside this table.
 | base-1 | commit 0564b5f | global route (detailed route stopped in pin access) | -4.6 | -12.3 | not read | 0.0 at FF | 0 | not run | 84,047 synthesized, 89,799 after global route | 52.0% | [route_1.rst](route_1.rst) |
 | signoff-1 | commit 0564b5f | whole sign-off on base-1's global-routed database: SIGNOFF FAIL, 15 checks pass | not run | not run | not run | not run | 0 | no marker outside stock rules (85 of 425 windows), every signal net open | 84,037 synthesized | 52.0% | [signoff_1.rst](signoff_1.rst) |
 | base-2 | commit 0564b5f | detailed route limited to one iteration; the process ended at 90% of the iteration without writing a database, when the work that started it stopped | | | | | 0 | 16,589 router markers at 90% of the iteration | | | [route_1.rst](route_1.rst) |
+| spread-1 | commit 0564b5f | clock-tree setup repair, stopped: density 0.55 and one site of padding cost 40 ps | -48.1 during repair | -341 during repair | | | | | | 52.0% | [spread_1.rst](spread_1.rst) |
+| rtl-probe | commit 0564b5f | sign-off `rtl` on base-3's synthesized netlist | | | | | | | 84,047 synthesized | | [netlist_checks_1.rst](netlist_checks_1.rst) |
+| base-3 | commit 0564b5f | global route | -13.3 | -19.4 | met | +0.1 at FF | 0 | | 84,047 synthesized | 52.0% | [base_3.rst](base_3.rst) |
