@@ -74,3 +74,18 @@ and gives the same database, as the clock-tree stage of base-3 repeated base-1's
 
 The more threads cost more processor time than they saved. Twelve threads took longer per iteration
 than route-1's eight, with 11.4 cores busy against 7.5.
+
+The bounded stage then took 2 hours 12 minutes (peak 36 GB). The second iteration took 74 minutes and
+left 3,142 markers, a third of them end-of-line keep-outs on M2::
+
+    [INFO DRT-0199]   Number of violations = 3142.
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+    CutSpcTbl            0      0      0      0     75      0     33      0     14      0
+    EOL                  0    202      0     24      0     29      0      1      0      0
+    Metal Spacing       21     50      0    445      0     71      0     17      0      2
+    Recheck             12    389      0    266      0     28      0      0      0      0
+    Short                0    107      3     71      0     26      0      2      0      0
+    eolKeepOut           0   1044      0    109      0     98      0      3      0      0
+
+The fall from 26,932 to 3,142 in one iteration shows that the router converges; it is slow, not stuck.
+Check_antennas found no violation (the kit has no antenna rules).

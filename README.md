@@ -28,7 +28,7 @@ router markers. Every miss stands in `signoff/pending` with its figure.
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one proved equivalent, one survivor) | sign-off `mutants` |
 | RTL against the netlist (sign-off `rtl`) | pass | 3,801 of 12,789 registers unproved | `rtl-probe` |
-| router markers after detailed routing | 0 | 26,932 after the first iteration of `base-3`; the second ran to 80% at 7,847 | `base-3` |
+| router markers after detailed routing | 0 | 3,142 after the two iterations of `base-3` (26,932 after the first) | `base-3` |
 | static IR drop at virus power | 2.4% per rail | not yet measured: the whole sign-off run on `base-3` had not ended | |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
@@ -40,7 +40,8 @@ runs on the frozen RTL.
 - Detailed routing to no marker. Each of the router's first two iterations takes about 50 minutes and
   30 GB here, so the stage stops after them and the database keeps the markers left. The global router
   now keeps M2 and M3 freer (a quarter less wire on M2), which cut the first iteration's markers from
-  32,763 to 26,932.
+  32,763 to 26,932; the second iteration left 3,142, a third of them end-of-line keep-outs on M2. More
+  iterations on the routed database, as a stage of their own, are the next step.
 - The whole sign-off run on the routed database of `base-3`: timing in both modes with extracted
   parasitics, power, IR drop, routing and LVS. Until it has run, the rows of `signoff/pending` give the
   earlier figures.
