@@ -5,7 +5,7 @@ block (`galah_cabac`) with ten SRAM macros at 800 MHz. It takes one intra-only s
 32-bit valid/ready port and returns reconstructed 4:2:2 samples, four per word, on a 64-bit
 valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GHz clock.
 
-![placed layout](runs/layout_place.png)
+![routed layout of base-3](runs/layout_route.png)
 
 The design is not signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the committed flow has
 taken it from synthesis to a routed database (run `base-3`). Detailed routing is bounded to its first
