@@ -89,7 +89,9 @@ proc port_load_net {block bterm buffer_master} {
       return [[[$iterm getInst] findITerm Y] getNet]
     }
   }
-  set name [$bterm getName]
+  # Brackets are left out of the new names, because the SPEF of the final database writes them
+  # escaped and sign-off's power run then finds no such instance.
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
   set buffered [odb::dbNet_create $block "${name}_buffered"]
   [$buffer findITerm A] connect $net
@@ -123,7 +125,7 @@ proc port_driver_iterm {block bterm buffer_master} {
     }
     return $sink
   }
-  set name [$bterm getName]
+  set name [string map {[ _ ] {}} [$bterm getName]]
   set buffer [odb::dbInst_create $block $buffer_master "${name}_buffer"]
   [$buffer findITerm Y] connect $net
   lassign [$bterm getFirstPinLocation] ok x y

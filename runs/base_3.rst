@@ -89,3 +89,23 @@ left 3,142 markers, a third of them end-of-line keep-outs on M2::
 
 The fall from 26,932 to 3,142 in one iteration shows that the router converges; it is slow, not stuck.
 Check_antennas found no violation (the kit has no antenna rules).
+
+Final database
+--------------
+
+Fill, the final report (with extracted parasitics at both corners) and the GDS followed. The flow's
+own final report, which sign-off replaces, reads::
+
+    [INFO FLW-0930] final slow: setup WNS -46.5 ps TNS -323.9 ps, hold WNS -9.1 ps TNS -10.8 ps
+    [INFO FLW-0930] final fast: setup WNS 345.7 ps TNS 0.0 ps, hold WNS -5.6 ps TNS -27.2 ps
+
+Setup lost 33 ps and hold 9 ps from the global-route estimate, where the guide says a routed flat
+block usually gains. The markers left by the bounded route sit on some of these nets, and the
+remaining repair belongs in an ECO stage on the routed database. The final database holds 89,786
+cells besides 6,861 taps and the 10 macros, 13,651 of them flops, with 13,118 um2 of standard cells
+and taps (54.4% of the core with the macros).
+
+The 2,533 markers of the router's report (3,142 in its count, which includes rechecks) spread over the
+core: no 25 um square holds more than 148, and none is tied to one net or macro. Their kinds are
+end-of-line keep-out (1,254), recheck (695), end-of-line spacing (256), short (206) and cut spacing
+(122).

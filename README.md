@@ -8,9 +8,11 @@ valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GH
 ![routed layout of base-3](runs/layout_route.png)
 
 The design is not signed off. The RTL is frozen (`runs/rtl_freeze.rst`), and the committed flow has
-taken it from synthesis to a routed database (run `base-3`). Detailed routing is bounded to its first
-two iterations, because each takes about 50 minutes at this size, so the routed database still holds
-router markers. Every miss stands in `signoff/pending` with its figure.
+taken it from synthesis to a routed database and GDS (run `base-3`), on which the whole sign-off has
+run in both modes (run `signoff-2`, `SIGNOFF FAIL` with 14 checks passing). Detailed routing is bounded
+to its first two iterations, because each takes about an hour at this size, so the routed database
+still holds router markers, and setup misses by 46.5 ps. Every miss stands in `signoff/pending` with
+its figure.
 
 ## Targets and results
 
@@ -27,9 +29,14 @@ router markers. Every miss stands in `signoff/pending` with its figure.
 | scan chains | 16, lengths within one flop | 16 of 852 to 853 flops, one lockup latch | `base-3` |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one proved equivalent, one survivor) | sign-off `mutants` |
-| RTL against the netlist (sign-off `rtl`) | pass | 3,801 of 12,789 registers unproved | `rtl-probe` |
-| router markers after detailed routing | 0 | 3,142 after the two iterations of `base-3` (26,932 after the first) | `base-3` |
-| static IR drop at virus power | 2.4% per rail | not yet measured: the whole sign-off run on `base-3` had not ended | |
+| RTL against the netlist (sign-off `rtl`) | pass | 3,801 of 12,789 registers unproved | `signoff-2` |
+| router markers after detailed routing | 0 | 3,142 after the two iterations of `base-3` (26,932 after the first); sign-off counts 2,324 | `signoff-2` |
+| `core_clk` setup at SS, routed and extracted | WNS at least 0 | -46.5 ps, 20 endpoints (TNS -324 ps) | `signoff-2` |
+| hold, routed and extracted | at least 0 | func -9.1 ps (SS), -5.6 ps (FF); shift -75.5 ps (SS) | `signoff-2` |
+| clock slew | at most 60 ps | 98.9 ps on 34 of 13,651 clock pins (TT) | `signoff-2` |
+| gate-level bench, equivalence, crossings, structure, SDC, exceptions | pass | pass | `signoff-2` |
+| LVS and DRC | no short or open; no marker beyond a stock block's | 109 shorts, no open; 52 deck markers | `signoff-2` |
+| static IR drop at virus power | 2.4% per rail | not measured: sign-off's power run could not pair the parasitics with the scan port buffers' names | `signoff-2` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
 stage, slack, overflow, DRC count and area. The bench, coverage and mutant figures are from sign-off
@@ -42,9 +49,10 @@ runs on the frozen RTL.
   now keeps M2 and M3 freer (a quarter less wire on M2), which cut the first iteration's markers from
   32,763 to 26,932; the second iteration left 3,142, a third of them end-of-line keep-outs on M2. More
   iterations on the routed database, as a stage of their own, are the next step.
-- The whole sign-off run on the routed database of `base-3`: timing in both modes with extracted
-  parasitics, power, IR drop, routing and LVS. Until it has run, the rows of `signoff/pending` give the
-  earlier figures.
+- Timing on the routed database: setup -46.5 ps on the `mode_8x8` fanout, hold in both modes and
+  clock slew miss (`runs/signoff_2.rst`). An ECO stage on the routed database is not written yet.
+- Power and IR drop: sign-off's power run stopped on the scan port buffers' names, which held
+  brackets. The stitch script now names them without brackets; the next run gives the first IR map.
 - Three RTL and synthesis changes with reasons from reports wait for the next synthesis
   (`runs/rtl_freeze.rst`): the parser's position registers for the four-state netlist run, and
   synthesis that keeps register names and encodings for sign-off `rtl`. In a trial on a copy they took

@@ -19,4 +19,5 @@ Each run that decided something has a short record beside this table.
 | base-2 | commit 0564b5f | detailed route limited to one iteration; the process ended at 90% of the iteration without writing a database, when the work that started it stopped | | | | | 0 | 16,589 router markers at 90% of the iteration | | | [route_1.rst](route_1.rst) |
 | spread-1 | commit 0564b5f | clock-tree setup repair, stopped: density 0.55 and one site of padding cost 40 ps | -48.1 during repair | -341 during repair | | | | | | 52.0% | [spread_1.rst](spread_1.rst) |
 | rtl-probe | commit 0564b5f | sign-off `rtl` on base-3's synthesized netlist | | | | | | | 84,047 synthesized | | [netlist_checks_1.rst](netlist_checks_1.rst) |
-| base-3 | commit 0564b5f | global route | -13.3 | -19.4 | met | +0.1 at FF | 0 | | 84,047 synthesized | 52.0% | [base_3.rst](base_3.rst) |
+| base-3 | commit 0564b5f | final database and GDS, two router iterations (global route: SS -13.3 ps, TNS -19.4 ps, FF hold +0.1 ps) | -46.5 | -323.9 | met | -9.1 at SS, -5.6 at FF | 0 | 3,142 router markers after two iterations | 84,047 synthesized, 89,786 final | 52.0% | [base_3.rst](base_3.rst) |
+| signoff-2 | commit 0564b5f | whole sign-off on base-3: SIGNOFF FAIL, 14 checks pass, 5 fail, 10 open | -46.5 | -323.9 | met | -9.1 func SS, -75.5 shift SS | 0 | 2,324 router markers, 52 deck markers | 84,037 synthesized | 52.0% | [signoff_2.rst](signoff_2.rst) |
