@@ -191,8 +191,9 @@ Floorplan
 ---------
 
 The core is a landscape rectangle of aspect 1.5 at 52% starting utilization, counting standard cells,
-taps and macros on the floorplan database after the scan flops are swapped in. The size follows from
-the synthesized cell area and is frozen at RTL freeze; the floorplan script derives it on every run.
+taps and macros on the floorplan database after the scan flops are swapped in. The size was derived
+from the synthesized cell area of the frozen RTL and is now fixed in the floorplan script, so later
+netlists are placed in the same outline and their utilization is checked against 52%.
 For the first placement (run ``place-1``) the cells took 12,002 um2 after the scan swap, the taps
 about 198 um2 and the macros 8,213 um2, so the core needs 20,413 / 0.52 = 39,255 um2, which at 1.5:1
 is 242.7 by 161.7 um. The plan's estimate of 206 by 137 um assumed 6,500 um2 of cells.

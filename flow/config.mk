@@ -25,9 +25,13 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # SYNTHESIS
 # The stock adder map (FAx1, HAxp5) is slow at the slow corner; plain gates and ABC's delay script map faster.
+# Flip-flops keep the names and encoding of their RTL registers, because sign-off pairs them with the
+# RTL by name. Without these options Yosys recodes state machines, moves the address registers of the
+# lookup tables behind the tables, and maps unpacked arrays through memories with widened words.
 export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -noabc -nofsm -nordff
 export ABC_CLOCK_PERIOD_IN_PS = 1250
 
 # ROUTING LAYERS

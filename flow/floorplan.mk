@@ -1,5 +1,5 @@
 # FLOORPLAN
-# The core is sized again by floorplan.py once the scan flops are in, so this first size is provisional.
+# floorplan.py sets the frozen core once the scan flops are in, so this first size is provisional.
 export CORE_UTILIZATION = 40
 export CORE_ASPECT_RATIO = 0.6667
 export CORE_MARGIN = 2.16

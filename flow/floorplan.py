@@ -3,8 +3,6 @@ import sys
 
 import odb
 
-UTILIZATION = 0.52
-ASPECT = 1.5
 MARGIN = 2.16                 # die edge to core edge, 8 rows and 40 sites
 TAP_DISTANCE = 25.0           # the platform's tapcell distance
 ROW_HALO = 2.0                # MACRO_ROWS_HALO in flow/floorplan.mk
@@ -14,6 +12,8 @@ LOGIC_GAP = 20.0              # a gap between macros this wide is placement spac
 DMA_BAND = 60.0
 DMA_KEEPOUT = 15.0
 PIN_LENGTH = 0.192
+CORE_WIDTH = 242.46            # frozen outline, run base-3
+CORE_HEIGHT = 161.73
 
 db_path, script_path = sys.argv[1], sys.argv[2]
 db = odb.dbDatabase.create()
@@ -80,12 +80,11 @@ def tap_estimate(width, height):
     return (rows * per_row + beside_macros) * tap_area
 
 
-height = math.sqrt((cell_area + macro_area) / UTILIZATION / ASPECT)
-for _ in range(5):
-    taps = tap_estimate(ASPECT * height, height)
-    height = math.sqrt((cell_area + taps + macro_area) / UTILIZATION / ASPECT)
-core_height = snap(height, row_height)
-core_width = snap(ASPECT * height, site_width)
+# OUTLINE
+# The core was sized once, from the cell area of the frozen RTL at 52% and 1.5:1, and is frozen with it.
+# Later netlists are placed in the same outline, and their utilization is reported against it.
+core_width = snap(CORE_WIDTH, site_width)
+core_height = snap(CORE_HEIGHT, row_height)
 taps = tap_estimate(core_width, core_height)
 utilization = (cell_area + taps + macro_area) / (core_width * core_height)
 print(f"floorplan.py: cells {cell_area:.1f} um2, taps {taps:.1f} um2 (estimate), macros {macro_area:.1f} um2")

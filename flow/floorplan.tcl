@@ -1,6 +1,7 @@
 # CORE AND MACROS
-# floorplan.py sizes the core from the cells as they are now, scan flops included, so it runs on a copy
-# of this database and writes the commands that lay the floorplan out again.
+# floorplan.py lays out the frozen core and reports utilization from the cells as they are now, scan
+# flops included, so it runs on a copy of this database and writes the commands that lay the floorplan
+# out again.
 set snapshot $::env(OBJECTS_DIR)/floorplan_input.odb
 set layout $::env(OBJECTS_DIR)/floorplan_layout.tcl
 write_db $snapshot

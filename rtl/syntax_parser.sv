@@ -1129,32 +1129,42 @@ module syntax_parser
   logic advance;
   logic [15:0] addr_next;
   logic wrap;
+  logic row_end;
   logic [15:0] gap;
+  logic position_gclk;
   logic pos_gclk;
 
   assign advance = conceal_emit || eos_rsp;
   assign wrap = addr_q + 16'd1 == pic_mbs;
+  assign row_end = x_q + 8'd1 == cfg_width_mbs;
   assign addr_next = wrap ? 16'd0 : addr_q + 16'd1;
   assign gap = (sl_first_mb >= addr_q) ? sl_first_mb - addr_q : pic_mbs - addr_q + sl_first_mb;
+
+  // The position registers get a gate of their own and load on every gated edge. With a hold path,
+  // synthesis folded their reset into a mux selected by their own output, which kept them X through
+  // reset in gate-level simulation.
+  clock_gate u_cg_position (.clk(clk), .enable(advance | rst), .test_enable(scan_en), .gated_clk(position_gclk));
+
+  always_ff @(posedge position_gclk) begin
+    if (rst) begin
+      addr_q <= '0;
+      x_q <= '0;
+      y_q <= '0;
+    end else begin
+      addr_q <= addr_next;
+      x_q <= (wrap || row_end) ? 8'd0 : x_q + 8'd1;
+      y_q <= wrap ? 8'd0 : y_q + {7'd0, row_end};
+    end
+  end
 
   clock_gate u_cg_pos (.clk(clk), .enable(advance | slice_begin | flush_begin | error_exit | rst), .test_enable(scan_en), .gated_clk(pos_gclk));
 
   always_ff @(posedge pos_gclk) begin
     if (rst) begin
-      addr_q <= '0;
-      x_q <= '0;
-      y_q <= '0;
       remaining_q <= '0;
       decoded_q <= '0;
       count_q <= '0;
     end else begin
-      if (advance) begin
-        addr_q <= addr_next;
-        if (wrap || x_q + 8'd1 == cfg_width_mbs) x_q <= 8'd0;
-        else x_q <= x_q + 8'd1;
-        if (wrap) y_q <= 8'd0;
-        else if (x_q + 8'd1 == cfg_width_mbs) y_q <= y_q + 8'd1;
-      end
       if (slice_begin) begin
         count_q <= gap;
         remaining_q <= sl_end_mb - sl_first_mb;

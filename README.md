@@ -44,22 +44,24 @@ runs on the frozen RTL.
 
 ## What is open
 
-- Detailed routing to no marker. Each of the router's first two iterations takes about 50 minutes and
-  30 GB here, so the stage stops after them and the database keeps the markers left. The global router
+- Detailed routing to no marker. Each of the router's first two iterations takes about an hour and
+  36 GB here, so the stage stops after them and the database keeps the markers left. The global router
   now keeps M2 and M3 freer (a quarter less wire on M2), which cut the first iteration's markers from
   32,763 to 26,932; the second iteration left 3,142, a third of them end-of-line keep-outs on M2. More
   iterations on the routed database, as a stage of their own, are the next step.
 - Timing on the routed database: setup -46.5 ps on the `mode_8x8` fanout, hold in both modes and
   clock slew miss (`runs/signoff_2.rst`). An ECO stage on the routed database is not written yet.
 - Power and IR drop: sign-off's power run stopped on the scan port buffers' names, which held
-  brackets. The stitch script now names them without brackets; the next run gives the first IR map.
-- Three RTL and synthesis changes with reasons from reports wait for the next synthesis
-  (`runs/rtl_freeze.rst`): the parser's position registers for the four-state netlist run, and
-  synthesis that keeps register names and encodings for sign-off `rtl`. In a trial on a copy they took
-  `rtl` to 0 unproved registers and the placed setup WNS to 0.0 ps; the register copies of
-  `u_transform.mode_8x8` are not yet written.
-- The hand-off views (LEF, Liberty, SPEF) have no make target yet; the flow writes the GDS, the final
-  netlist and its SDC.
+  brackets. The stitch script now names them without brackets, so that the next run can give the first IR map.
+- Two changes with reasons from signoff-2 are committed for the next synthesis
+  (`runs/rtl_freeze.rst`): the parser's position registers, for the four-state netlist run, and
+  synthesis that keeps register names and encodings, for sign-off `rtl`. In a trial on a copy they
+  left no register unproved, passed the four-state netlist run and placed with no setup miss. The
+  figures above are from `base-3`, before them. The register copies of `u_transform.mode_8x8`, for
+  the worst setup path, are not yet written.
+- The outline is frozen in `flow/floorplan.py` (core 242.46 x 161.73 um).
+- The hand-off views LEF and Liberty have no make target yet; the flow writes the GDS, the final
+  netlist, its SDC and SPEF.
 
 The block is flat: one level, one sign-off configuration, so there is no flat timing across levels to
 write.
