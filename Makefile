@@ -38,7 +38,8 @@ CTS_INPUTS = $(HASHES)/place flow/config.mk flow/cts.mk flow/cts_start.tcl flow/
 GRT_INPUTS = $(HASHES)/cts flow/config.mk flow/route.mk flow/global_route_start.tcl flow/global_route_end.tcl flow/corner_slack.tcl
 ROUTE_INPUTS = $(HASHES)/grt flow/config.mk flow/route.mk flow/detail_route_start.tcl
 ECO_INPUTS = $(HASHES)/route flow/config.mk flow/route.mk flow/eco.tcl flow/shift_hold.tcl flow/corner_slack.tcl
-FINAL_INPUTS = $(HASHES)/eco flow/config.mk flow/final.mk flow/final_start.tcl flow/final_end.tcl flow/corner_slack.tcl
+FINAL_INPUTS = $(HASHES)/eco flow/config.mk flow/final.mk flow/final_start.tcl flow/mesh_top.tcl flow/final_end.tcl \
+	flow/corner_slack.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views check-floorplan check-floorplan-bad bumps timing-place FORCE
 all: final views
@@ -228,6 +229,23 @@ ir-maps:
 	for net in VDD VSS; do \
 		python3 flow/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv runs/ir_$(IR_STEP)_$$net.png || exit 1; \
 	done
+
+# IR MAP BEFORE THE HOT SPOTS
+# The ECO's database, before the final stage adds the hot-spot straps (flow/mesh_top.tcl), goes through
+# sign-off's power and ir checks with the feed points of its own M9 straps, and its maps are drawn as
+# the "before" step.
+BEFORE_VARIANT := $(FLOW_VARIANT)_before
+BEFORE_RESULTS := $(BUILD)/results/asap7/galah_cabac/$(BEFORE_VARIANT)
+BEFORE_OUT := build/signoff_before
+
+.PHONY: ir-before
+ir-before: $(RESULTS)/5_route.odb
+	mkdir -p $(BEFORE_RESULTS)
+	cp $(RESULTS)/5_route.odb $(BEFORE_RESULTS)/6_final.odb
+	openroad -python -no_splash -exit flow/bumps.py $(BEFORE_RESULTS)/6_final.odb $(BEFORE_RESULTS)/bumps.toml
+	signoff run signoff/galah_cabac.toml --only power,ir -j $(POWER_CORES) --out $(BEFORE_OUT) \
+		-D variant=$(BEFORE_VARIANT) -D bumps=$(BEFORE_RESULTS)/bumps.toml; \
+	$(MAKE) ir-maps SIGNOFF_OUT=$(BEFORE_OUT) IR_STEP=before
 
 # POWER RUNS
 # Sign-off's power check alone, on the final database, with the virus or the sustained run as its

@@ -1,4 +1,4 @@
-include = ["signoff/galah_cabac.limits.toml", "signoff/galah_cabac.bumps.toml"]
+include = ["signoff/galah_cabac.limits.toml", "$bumps"]
 design = "design.json"
 
 # The flat block has about 90,000 cells, so every tool gets four times its usual time.
@@ -7,6 +7,7 @@ patience = 4
 [vars]
 variant = "base"
 power_run = "virus"                # -D power_run=sustained for the comparison run
+bumps = "signoff/galah_cabac.bumps.toml"   # feed points of the final database's M9 straps
 
 [files]
 synth = "build/flow/results/asap7/galah_cabac/$variant/1_2_yosys.v"
