@@ -222,18 +222,21 @@ runs/layout_route.png: $(RESULTS)/6_final.gds flow/layout_image.tcl flow/shrink_
 # Drawn by flow/ir_map.py from the voltages of sign-off's last ir check, one picture a rail, and committed
 # under runs/ with the name of the step that they show (IR_STEP).
 SIGNOFF_OUT := build/signoff/galah_cabac
-IR_STEP ?= first
+IR_STEP ?= after
+# Full red is the limit, 2.4% of 0.7 V, so that maps of different steps compare.
+IR_SCALE_MV ?= 16.8
 
 .PHONY: ir-maps
 ir-maps:
 	for net in VDD VSS; do \
-		python3 flow/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv runs/ir_$(IR_STEP)_$$net.png || exit 1; \
+		python3 flow/ir_map.py $(SIGNOFF_OUT)/ir/$$net.voltage.csv runs/ir_$(IR_STEP)_$$net.png \
+			--scale-mv $(IR_SCALE_MV) || exit 1; \
 	done
 
 # IR MAP BEFORE THE HOT SPOTS
-# The ECO's database, before the final stage adds the hot-spot straps (flow/mesh_top.tcl), goes through
-# sign-off's power and ir checks with the feed points of its own M9 straps, and its maps are drawn as
-# the "before" step.
+# The ECO's database with the final stage's supply connections but without its hot-spot straps
+# (flow/mesh_top.tcl) goes through sign-off's power and ir checks with the feed points of its own M9
+# straps, and its maps are drawn as the "before" step.
 BEFORE_VARIANT := $(FLOW_VARIANT)_before
 BEFORE_RESULTS := $(BUILD)/results/asap7/galah_cabac/$(BEFORE_VARIANT)
 BEFORE_OUT := build/signoff_before
@@ -241,7 +244,7 @@ BEFORE_OUT := build/signoff_before
 .PHONY: ir-before
 ir-before: $(RESULTS)/5_route.odb
 	mkdir -p $(BEFORE_RESULTS)
-	cp $(RESULTS)/5_route.odb $(BEFORE_RESULTS)/6_final.odb
+	DATABASE=$(RESULTS)/5_route.odb OUTPUT=$(BEFORE_RESULTS)/6_final.odb openroad -no_splash -exit flow/ir_before.tcl
 	openroad -python -no_splash -exit flow/bumps.py $(BEFORE_RESULTS)/6_final.odb $(BEFORE_RESULTS)/bumps.toml
 	signoff run signoff/galah_cabac.toml --only power,ir -j $(POWER_CORES) --out $(BEFORE_OUT) \
 		-D variant=$(BEFORE_VARIANT) -D bumps=$(BEFORE_RESULTS)/bumps.toml; \
@@ -290,6 +293,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(CHECK_FLOORPLAN) --floorplan $(RESULTS)/2_floorplan.odb --placed $(RESULTS)/3_place.odb --config flow/config.mk \
 		|| failed="$$failed floorplan"; \
 	$(MAKE) ir-maps || failed="$$failed ir-maps"; \
+	$(MAKE) ir-before || failed="$$failed ir-before"; \
 	$(MAKE) power-compare VIRUS_REPORT=$(SIGNOFF_OUT)/report.json || failed="$$failed power-compare"; \
 	$(MAKE) check-faults || failed="$$failed check-faults"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -76,6 +76,17 @@ Probes
      - as probe 7
      - 1.62%, 11.4 mV at the clock buffer of ``u_ctx_bank1``
      - 1.53%
+   * - ir-probe-10
+     - base-4's with M8 and M9 every 5.4 um (each strap gets a neighbour of the other net 2.7 um away)
+     - as probe 7
+     - 2.54%, 17.8 mV at ``u_ctx_bank0``
+     - not read
+   * - ir-probe-11
+     - base-4's with the straps of ``flow/mesh_top.tcl``: as probe 10, and on M7 as well, each new M7
+       strap cut 0.2 um short of every M7 signal shape (627 shapes in base-3)
+     - as probe 7
+     - 2.04%, 14.3 mV at ``u_ctx_bank0``
+     - 1.64%, 11.5 mV at ``u_ctx_bank0``
 
 Probes 2 and 3 cannot be built: M8 allows at most 2.0 um of width (``MAXWIDTH`` in the technology LEF,
 ``M8.W.5`` in the deck). They show that most of the drop lies in the M8 and M9 mesh between the bumps
@@ -99,11 +110,50 @@ crossing of its own net. Probe 9 ran it on the copy and read 2.03%, 15% under th
 probe 7, whose straps alternate.
 
 Its first use in base-4's ECO stage failed: the ECO's router reported 996,788 violations at 30% of its
-first iteration, against none at 20%, and had reached 40 GB when we stopped it. The new vias are the
-pdngen arrays of the same crossings, centred on them, so the cause is not the via geometry; it was not
-found in the session. The step was taken out of the flow again, and the IR hot spot stays open: the
-next run needs either this step with its cause found and a DRC check of the patched grid before
-routing, or the same straps in the grid script from the floorplan on (probe 7 or probe 8).
+first iteration, and had reached 40 GB when we stopped it. The step was taken out, and the next ECO run,
+without it, reported 996,874 at the same point, so the straps were not the cause (see
+runs/eco_route.rst).
+
+Hot spot 1 is now cleared at the final stage, on the routed database, by ``flow/mesh_top.tcl``, sourced
+in ``flow/final_start.tcl``. Probe 10 shows that M8 and M9 alone are not enough (2.54%). The step
+therefore adds the M7 straps as well, and keeps them clear of signal wires instead of rerouting them: a
+new M7 strap stops 0.2 um short of every M7 signal shape and via, which is more than the 0.072 um that
+the technology asks next to a wide wire, and a piece that no via reaches is dropped. The vias are the
+grid's own arrays for each layer pair, built by pdngen with the cut pitches of ``flow/pdn.tcl``, and sit
+only where a new strap crosses a strap of its net whole. No router runs after it. Probe 11 ran it on the
+copy and read VDD 2.04% and VSS 1.64%, 15% under the limit. Since M9 changes, ``make bumps`` takes the
+feed points from the final database.
+
+Hot spot 1 on base-4's routed database
+--------------------------------------
+
+Signoff-3 ran the whole sign-off on base-4's route-stage database with the final stage and its step
+(runs/signoff_3.rst). Its ir check passed, and ``make ir-before`` ran sign-off's power and ir checks on
+the same database without the step (the final stage's supply connections, ``flow/ir_before.tcl``, and
+the feed points of its own M9 straps), with the virus at 60.45 mW in both:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - before (``build/signoff_before``)
+     - after (signoff-3)
+     - limit
+   * - VDD
+     - 3.39%, 23.7 mV at ``u_ctx_bank0``
+     - 2.02%, 14.1 mV at ``u_ctx_bank0``
+     - 2.4%
+   * - VSS
+     - 2.56%, 17.9 mV at ``u_ctx_bank0``
+     - 1.63%, 11.4 mV at ``u_ctx_bank0``
+     - 2.4%
+
+The maps are ``runs/ir_before_VDD.png``, ``runs/ir_before_VSS.png``, ``runs/ir_after_VDD.png`` and
+``runs/ir_after_VSS.png``, all with full red at the limit (16.8 mV). Before the step, the south band
+around the two context banks and the two coefficient buffers in the middle of the core are over or near
+the limit; after it, the context banks stay the worst place, at 84% of the limit, and the coefficient
+buffers fall to about half. The hot spot keeps its place because the banks draw twelve times the core's
+average current density; the straps lower the resistance to every bump, not the banks' own share.
 
 Map of probe 1
 --------------
