@@ -179,14 +179,18 @@ requirements. Each finding names the run that covers it.
      - The cause was mapped (``runs/route_diagnosis.rst``): logic packed into the centre at a
        density of 0.62, and V2 to V4 stacks under M5 straps at 5.4 um. Placement density 0.52, straps
        at 10.8 um, clock nets on M4 to M7, and no iteration bound.
-     - run ``base-4``, sign-off ``routing``, ``lvs``, ``drc``, ``parasitics``
+     - run ``base-4`` (one marker after the route stage); ``signoff-3``: ``lvs``, ``drc`` and
+       ``parasitics`` pass, ``routing`` has that one marker, which the ECO stage routes again
    * - F2
      - IR drop was never measured, and the grid had been made denser before any figure.
      - serious
      - The grid is derived from the drop budget in the specification's power grid section. Sign-off
        probes on base-3's routed database (``runs/ir_drop.rst``) gave the first figures and showed the
-       derivation wrong at the macros; straps above M6 at half the pitch read 1.84% there. Open.
-     - probes ``ir-probe-1`` to ``9``; sign-off ``power`` and ``ir`` and ``make ir-maps`` on base-4 after its ECO
+       derivation wrong at the macros. Hot spot 1 is cleared at the final stage by straps of the other
+       net beside every M7, M8 and M9 strap, clear of every M7 signal wire (``flow/mesh_top.tcl``):
+       VDD 3.39% before, 2.02% after on base-4's routed database.
+     - probes ``ir-probe-1`` to ``11``; ``signoff-3`` ``power`` and ``ir``; ``make ir-before`` and
+       ``make ir-maps``
    * - F3
      - Setup -46.5 ps at SS on the 1,296-load fanout tree of ``u_transform.mode_8x8``.
      - serious
@@ -204,8 +208,11 @@ requirements. Each finding names the run that covers it.
      - Clock slew of 98.9 ps against 60 ps on 34 pins behind the transform's field clock gates, whose
        leaf nets ran over 100 um.
      - serious
-     - Sink clusters of at most 20 sinks within 30 um, and clock nets routed on M4 to M7.
-     - run ``base-4``, sign-off ``clocks``
+     - Sink clusters of at most 20 sinks within 30 um, and clock nets routed on M4 to M7. The
+       transform's leaf nets no longer miss, but in ``signoff-3`` one trunk net of the register tree
+       (``clknet_2_3__leaf_core_clk_regs``, 86 by 68 um, with a flop, a lockup latch and a macro's clock
+       buffer on it) reaches 103 ps on 19 pins. Open.
+     - run ``base-4``, ``signoff-3`` ``clocks``
    * - F6
      - No stage repaired the routed database: slew over 0.32 ns on up to 36 pins at FF and the last
        setup and hold misses stayed.

@@ -137,19 +137,21 @@ block's drop and the top's drop share this limit.
    :header-rows: 1
    :widths: 45 55
 
-   * - figure at virus power
+   * - figure at virus power (``signoff-3``, base-4 before its ECO)
      - value
    * - block power
-     - open, to be filled from the closing run
+     - 60.46 mW at TT, 47.92 mW of it in the macros
    * - block drop on ``VDD``
-     - open, to be filled from the closing run
+     - 2.02% (14.1 mV), at ``u_ctx_bank0``
    * - block drop on ``VSS``
-     - open, to be filled from the closing run
-   * - share left to the top on each rail
-     - 2.4% less the block's drop on that rail
+     - 1.63% (11.4 mV), at ``u_ctx_bank0``
+   * - share left to the top
+     - 0.38% on ``VDD`` and 0.77% on ``VSS``
 
-Open item: the first sign-off IR figure is not yet measured. Sign-off's power run on ``base-3`` could not
-pair the parasitics with the scan port buffers' names, so no power or drop figure exists yet.
+These figures come from base-4's routed database before its ECO stage (``runs/signoff_3.rst``), which
+is not signed off; the ECO adds hold buffers and changes neither the grid nor the bumps. The drop
+includes the straps that the final stage adds over the whole core above M6 (hot spot 1 in
+``runs/ir_drop.rst``), so the top sees M8 and M9 straps of each net every 5.4 um.
 
 Timing views
 ------------

@@ -67,12 +67,15 @@ foreach net [routed_nets $block] {
 
 # REPAIR
 # Repair reads the extracted parasitics of every net that it has not changed. A net that it changes has
-# no wire load until it is routed and extracted again (EST-0027), so the slack after rerouting can differ.
+# no wire load until it is routed and extracted again (EST-0027), so the slack after rerouting can differ,
+# and setup keeps 5 ps for it. Hold keeps 8 ps, because sign-off also times the typical corner, which
+# the flow does not load: in signoff-3 the path from out_ready read 0.0 ps here at SS and -6.1 ps in
+# sign-off at TT.
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_design -verbose
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0 -max_iterations 300 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 8 -max_iterations 300 -verbose
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that repair left alone is locked, so that legalization moves only new and resized cells.
@@ -146,19 +149,104 @@ dict for {name net} $reroute {
 }
 
 # ROUTING
-# In its first three iterations the router keeps every net that still has wires and routes only those
-# without. Later iterations repair markers wherever they are.
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router gets the route stage's fixed thread count, so that a run repeats.
+# HELD NETS
+# With routed nets in the database, the router's first three iterations route only the nets without
+# wires, but its maze search does not see the other nets' wires, so the new routes cross them: base-4's
+# ECO reported about a million violations a third into its first iteration (runs/eco_route.rst). Every
+# net that has wires is therefore held as a special net while the router runs, with its wires copied as
+# fixed shapes and without its route guides, which the router rejects on a special net (DRT-0218). It
+# gets its own wires and guides back afterwards.
+set held {}
+proc hold_net {net} {
+  set wire [$net getWire]
+  set swire [odb::dbSWire_create $net ROUTED]
+  set box {}
+  set path_itr [odb::new_dbWirePathItr]
+  set wire_path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $wire_path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        set point [$path_shape cget -point]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+      set shape_box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {$box eq ""} {
+        set box $shape_box
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$shape xMin])}] [expr {min($y0, [$shape yMin])}] \
+          [expr {max($x1, [$shape xMax])}] [expr {max($y1, [$shape yMax])}]]
+      }
+    }
+  }
+  odb::delete_dbWirePathItr $path_itr
+  odb::delete_dbWirePath $wire_path
+  odb::delete_dbWirePathShape $path_shape
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+      [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  $wire detach
+  $net clearGuides
+  $net setSpecial
+  return [list $net $wire $guides $box]
+}
+
+proc release_net {net wire guides box} {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+  foreach guide $guides {
+    lassign $guide layer via_layer guide_box congested jumper connected
+    set new_guide [odb::dbGuide_create $net $layer $via_layer $guide_box $congested]
+    $new_guide setIsJumper $jumper
+    $new_guide setIsConnectedToTerm $connected
+  }
+}
+
+# A held net that must be routed again gets its guides back and loses its wires.
+proc free_net {net} {
+  global held
+  set name [$net getName]
+  if {[dict exists $held $name]} {
+    release_net {*}[dict get $held $name]
+    dict unset held $name
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+proc hold_routed_nets {block} {
+  global held
+  foreach net [routed_nets $block] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    dict set held [$net getName] [hold_net $net]
+  }
+  utl::info FLW 950 "eco: [dict size $held] nets held with their wires"
+}
+
+# The router gets the route stage's fixed thread count, so that a run repeats. Its iterations are
+# bounded, since a marker against a held wire cannot be cleared by the router.
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 file delete -force $drc_report
 set route_arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -or_seed $::env(OR_SEED) -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
+  -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter 8]
 
 # A pin that a neighbouring change left without an access point stops the router with DRT-1231, also
 # on nets that repair never touched. Those nets lose their wires too, and the router runs again.
@@ -179,14 +267,79 @@ proc route_eco {block arguments} {
       set inst [$block findInst [string range $pin 0 [expr {$separator - 1}]]]
       set net [[$inst findITerm [string range $pin [expr {$separator + 1}] end]] getNet]
       utl::warn FLW 942 "[$net getName] loses its wires, since pin $pin has no access point"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+      free_net $net
     }
   }
   utl::error FLW 943 "Detailed routing of the ECO failed on missing pin access three times."
 }
+
+# Markers of the router's report: the signal nets named in each, and its box in database units.
+proc read_markers {block report_file} {
+  set dbu [$block getDbUnitsPerMicron]
+  set markers {}
+  if {![file exists $report_file]} {
+    utl::error FLW 946 "The router wrote no marker report."
+  }
+  set channel [open $report_file]
+  set text [read $channel]
+  close $channel
+  foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $text] {
+    set nets {}
+    foreach {token name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    lappend markers [list $nets [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+  }
+  return $markers
+}
+
+proc boxes_meet {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# ROUTE
+# The new nets are routed with every other net held. The nets of each marker left, with every net that
+# has a wire within 1 um of it, new or old, then lose their wires and are routed again with the rest
+# held, in up to three rounds.
+hold_routed_nets $block
 route_eco $block $route_arguments
+set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
+for {set round 1} {$round <= 3} {incr round} {
+  set markers [read_markers $block $drc_report]
+  if {[llength $markers] == 0} break
+  hold_routed_nets $block
+  set to_free {}
+  foreach marker $markers {
+    lassign $marker nets box
+    foreach net $nets {
+      dict set to_free [$net getName] $net
+    }
+    lassign $box x0 y0 x1 y1
+    set near [list [expr {$x0 - $reach}] [expr {$y0 - $reach}] [expr {$x1 + $reach}] [expr {$y1 + $reach}]]
+    dict for {name entry} $held {
+      if {![boxes_meet [lindex $entry 3] $near]} continue
+      foreach swire [[lindex $entry 0] getSWires] {
+        foreach shape [$swire getWires] {
+          if {[boxes_meet [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $near]} {
+            dict set to_free $name [lindex $entry 0]
+            break
+          }
+        }
+      }
+    }
+  }
+  dict for {name net} $to_free {
+    free_net $net
+  }
+  utl::info FLW 952 "eco: round $round, [llength $markers] markers, [dict size $to_free] nets routed again"
+  route_eco $block $route_arguments
+}
 
 # Rerouted long nets can break the antenna rule again.
 for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr round} {
@@ -195,6 +348,12 @@ for {set round 1} {$round <= $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_ante
 }
 set antennas [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 utl::info FLW 948 "eco: $antennas antenna violations"
+
+set count [dict size $held]
+dict for {name entry} $held {
+  release_net {*}$entry
+}
+utl::info FLW 951 "eco: $count held nets have their wires back"
 if {![design_is_routed -verbose]} {
   utl::error FLW 947 "The ECO left unrouted nets."
 }

@@ -1,0 +1,69 @@
+ECO routing: a million violations, and nets held as special nets
+================================================================
+
+The ECO stage (``flow/eco.tcl``) repairs the routed database, takes the wires off every net whose pins
+changed, and routes those nets again with the router, while every other net keeps its wires. Its first
+three runs on base-4's routed database never finished the router's first iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage as committed
+     - router, first iteration
+     - result
+   * - eco-1
+     - commit b9a50dc, with the IR strap step
+     - 996,788 violations at 30%, 40 GB
+     - stopped; the strap step was suspected and taken out
+   * - eco-2
+     - commit 9557b97, without it
+     - 996,874 violations at 30% after 17 minutes, 37.9 GB
+     - stopped
+   * - eco-3
+     - the same, bounded to the first iteration to read its markers
+     - 996,874 at 30%, 37.9 GB
+     - stopped before the iteration ended, because the machine was 1 GB from full
+
+For comparison, the route stage's own first iteration, which started with no wires at all, stood at 0
+violations at 20% and 4,308 at 30%, at 23 GB, after 5 minutes.
+
+Cause
+-----
+
+The repair itself was ordinary: 95 new cells, 3 resized, 201 nets to route again. The router, however,
+sees that the database holds routed nets and runs its first three iterations in its incremental mode,
+in which a worker routes only the nets without wires. In the router's published source (OpenROAD's
+``FlexDR::main``, ``FlexDRWorker::initNets_initDR`` and ``route_queue_init_queue``; we read it, not
+the installed build) the nets with wires are left out of each worker in this mode, so their wires put
+no cost into the maze search, while the worker's design-rule check still sees them. New routes are then
+drawn across the wires around them. This fits the count, the same to within 0.01% in three runs
+whatever the strap step did, and the time and memory per worker, four times the route stage's; we did
+not prove it further.
+
+We did not read the markers themselves: eco-3 was stopped before its report was written. A check of
+the unchanged routed database with the router's own rule check (``drt::check_drc`` on a 30 by 30 um
+window) found 13 markers (spacing and end-of-line rules on M2 and M5) where sign-off's routing check
+finds one marker in the whole core; we did not find out why, and it does not explain a million.
+
+Fix
+---
+
+The stage now holds every net that keeps its wires as a special net while the router runs: its wires
+are copied into special wiring, which the router takes as fixed shapes in the maze search as well as in
+the check, the net's own wire is detached, and its route guides are cleared, since the router stops on
+the guides of a special net (``DRT-0218 Guide is not connected to design``, eco-4). After routing, the
+copies are destroyed and each net gets its own wire back, unchanged. The route stage's last marker net
+is among the nets routed again.
+
+With all 89,317 untouched nets held, eco-5 (commit of this record) repaired 1,670 cells (1,664 hold
+buffers, since hold now keeps 8 ps, see ``flow/eco.tcl``) and routed 3,341 nets: the first iteration
+took 11 minutes at 28.8 GB and left 911 violations, then 89, 51, 21, 21, 14, and 14 from the sixth to
+the eleventh iteration. The markers left lie against held wires, which the router cannot move, so eco-5
+was stopped there.
+
+The stage therefore bounds each router call to eight iterations. The nets of each marker left, with
+every net that has a wire within 1 um of it, old or new, then lose their wires and get their guides
+back, and are routed again with every other net held, in up to three rounds. The stage fails if a
+marker is left after them.
+

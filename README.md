@@ -9,11 +9,12 @@ valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GH
 
 The design is not signed off. The RTL is frozen (`runs/rtl_freeze.rst`, with three later changes that
 each have a reason there). Run `base-4` of the committed flow took it from synthesis through detailed
-routing to one router marker (`runs/base_4.rst`), after the cause of base-3's slow routing had been
-mapped (`runs/route_diagnosis.rst`). Its ECO stage, the first full run of that stage, was still in its
-detailed route when the run was stopped, so base-4 has no final database and no sign-off run yet. The
-last whole sign-off is `signoff-2` on base-3, and every miss stands in `signoff/pending` with its figure.
-Figures not yet measured on base-4 come from the runs named below.
+routing to one router marker (`runs/base_4.rst`). The last whole sign-off, `signoff-3`, ran on that
+routed database before the ECO stage, with the final stage's IR straps (`runs/signoff_3.rst`): LVS,
+DRC, parasitics, the RTL comparison, power and IR drop pass there, and routing (the one marker), slack
+(-10.1 ps setup, -10.9 ps hold), clock slew and signal slew are open. The ECO stage, which repairs
+those, reroutes its nets with every other net held as a special net (`runs/eco_route.rst`); every miss
+stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
@@ -27,14 +28,18 @@ Figures not yet measured on base-4 come from the runs named below.
 | hold at FF, global routes | met | 0.0 ps, flow's estimate | `base-4` |
 | global-route overflow | none | 0 | `base-4` |
 | router markers after detailed routing | 0 | 1 (M4 spacing at a macro edge) after 64 iterations; 23,538 after the first (base-3: 26,932) | `base-4` |
-| `core_clk` setup at SS, routed, extracted in the flow | WNS at least 0 | -10.1 ps (TNS -28.5 ps) before the ECO | `base-4` ECO stage |
-| hold at FF, routed, extracted in the flow | at least 0 | -10.9 ps before the ECO | `base-4` ECO stage |
-| static IR drop at virus power | 2.4% per rail | 3.42% VDD on base-4's grid, 2.03% with straps of the other net beside every strap above M6 (probes on base-3's placement, not a sign-off of base-4) | `ir-probe-5`, `ir-probe-9` |
-| power at the virus | virus above the sustained run | 61.15 mW (47.9 mW of it macros) against 61.07 mW, both at full DMA bandwidth | probes on base-3 |
-| scan chains | 16, lengths within one flop | 16 of 852 to 853 flops, one lockup latch | `base-3` |
+| `core_clk` setup at SS, routed, sign-off | WNS at least 0 | -10.1 ps (TNS -28.5 ps, 7 endpoints) before the ECO | `signoff-3` |
+| hold, routed, sign-off, both modes | at least 0 | -10.9 ps at FF (91 endpoints), -4.5 ps at SS, -6.1 ps at TT, before the ECO | `signoff-3` |
+| clock slew at TT | at most 60 ps | 103.0 ps on 19 of 13,556 clock pins of one trunk net | `signoff-3` |
+| signal slew | at most 0.32 ns | 0.401 ns, 11 pins at SS, before the ECO | `signoff-3` |
+| LVS, DRC, parasitics, RTL against netlist | pass | pass (9 of 13,720 registers compared by simulation, not proved) | `signoff-3` |
+| static IR drop at virus power | 2.4% per rail | VDD 2.02%, VSS 1.63% (3.39% and 2.56% before hot spot 1) | `signoff-3`, `make ir-before` |
+| power at the virus | virus above the sustained run | 60.46 mW (47.92 mW of it macros) | `signoff-3` |
+| scan chains | 16, lengths within one flop, shift through each | 16 of 846 to 847 flops, 13,551 scan flops, each shifted in simulation of the final netlist | `signoff-3` database |
+| four-state run on the final netlist | no control output unknown after reset | passes | `signoff-3` database |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | sign-off `mutants` |
-| memory BIST on the final netlist | passes | passes (`final/test=bist`) | sign-off `gatesim`, `signoff-2` |
+| memory BIST on the final netlist | passes | passes (`final/test=bist`) | sign-off `gatesim`, `signoff-3` |
 | CI run time | about 20 minutes | 27 minutes on four threads of a loaded machine | `ci-parallel` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
@@ -42,20 +47,19 @@ stage, slack, overflow, DRC count and area.
 
 ## What is open
 
-- The ECO stage (`flow/eco.tcl`) has not yet run to its end. It repairs slew, capacitance, setup and
-  hold on the extracted routed database and reroutes only the nets that it touched and those of the
-  route stage's last markers. Its first run on base-4 also added IR hot-spot straps above M6, and its
-  router then reported about a million violations; that step is out of the stage again
-  (`runs/ir_drop.rst`).
-- Sign-off on base-4's final database: rtl, four-state netlist, clock slew, electrical, slack in both
-  modes, LVS, DRC and the IR check are to be shown there.
+- The ECO stage (`flow/eco.tcl`) has not yet written a routed database. Its router needs every
+  untouched net held as a special net (`runs/eco_route.rst`); with that, its first run left 14 markers
+  against held wires, and the stage now reroutes the nets around each marker in up to three rounds.
+- Clock slew on one trunk net of the register tree (103 ps at TT against 60 ps). The ECO stage does
+  not repair clock nets yet; splitting that net's far loads onto a clone of its driver is the next step.
+- Sign-off of the ECO's database, the record row, and release 1.0 with the hand-off views of a closed
+  database.
 - Detailed routing spent 44 of its 192 minutes in iterations that could not clear its last marker; a
   bound of about 20 iterations, with the ECO rerouting the marker's nets, would save that time.
 - IR drop: sign-off adds the specification's macro analysis powers (20.8 mW) to the macros' Liberty
-  power (27.1 mW), so the macros draw 47.9 mW of the virus's 61 mW in the analysis. The grid was
-  sized for 60 mW spread over the core, which probe 5 shows was wrong at the context banks
-  (`runs/ir_drop.rst`).
-- Release 1.0 and the hand-off views of a closed database wait for sign-off to pass.
+  power (27.1 mW), so the macros draw 47.9 mW of the virus's 60.5 mW in the analysis. The grid was
+  sized for 60 mW spread over the core, which was wrong at the context banks; the final stage's
+  straps above M6 clear it with 16% to spare (`runs/ir_drop.rst`).
 
 ## Known limits and weaknesses
 
@@ -79,11 +83,8 @@ stage, slack, overflow, DRC count and area.
   fill at the miss.
 - A slice packet that ends after the samples of an I_PCM MB but before the 9 bits with which the engine
   restarts is not in the bench. The model conceals that MB; the RTL's behaviour there is unchecked.
-- The four-state check fails on every netlist of the frozen RTL: synthesis folds the reset of eight
-  parser position registers into a multiplexer selected by the register's own output, and the gate
-  models keep X there although every real value resets them (a SAT run on the netlist proves it). The
-  RTL recoding that removes this structure is the first change after the freeze
-  (`runs/netlist_checks_1.rst`).
+- Sign-off's RTL comparison proves 13,711 of 13,720 registers; the other nine (in `u_dequant` and
+  `u_predictor`) are compared by 64 random runs of 20,000 cycles only.
 
 ## Using the repository
 
@@ -100,6 +101,7 @@ Verilog, KLayout and Python 3.11.
 | `make views` | every hand-off view of the final database into `build/views/` (also part of `make`) |
 | `make activity`, `make power-compare` | sign-off's power check with the virus, and with the sustained run, against each other |
 | `make bumps` | the bump feed points of `signoff/galah_cabac.bumps.toml`, from the final database |
+| `make ir-maps`, `make ir-before` | the IR maps of the last sign-off run, and sign-off's power and IR checks with their maps on the ECO's database before the final stage's hot-spot straps |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | the unit benches of each RTL unit |
 | `make signoff` | every stage to GDS, the whole sign-off run, the IR maps, the power comparison and the project's own checks with their bad inputs (about eight hours on eight threads, three of them in detailed routing; not in CI) |
