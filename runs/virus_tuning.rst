@@ -49,5 +49,40 @@ blocks coded with four levels of up to 1,000 and one chroma DC level per compone
 stays below half busy because parsing an MB still takes about 300 cycles: a decision on a new context
 costs the engine two cycles.
 
-Not yet done: the requirement that the virus draws more power than the sustained run is checked only
-when sign-off's power has been computed for both runs, which needs a routed database.
+The requirement that the virus draws more power than the sustained run is checked only when sign-off's
+power has been computed for both runs on one routed database; the section below has that figure.
+
+Virus against the sustained run
+-------------------------------
+
+Sign-off's power check ran both workloads on base-4's route-stage database (variant ``base_route``,
+the database of ``runs/signoff_3.rst``), the virus in signoff-3 and the sustained run with ``make
+power-sustained``. The bench drives the DMA bus with new data every cycle only in the virus; every
+other run holds each word for two cycles. ``flow/power_compare.py`` read::
+
+    POWER virus 60.465 mW over 9499 ns (build/signoff_route/report.json)
+    POWER sustained 58.739 mW over 14792 ns (build/signoff_power/sustained/report.json)
+    POWER PASS virus draws 1.029 times the sustained power
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at TT
+     - virus
+     - sustained
+   * - total
+     - 60.47
+     - 58.74
+   * - macros (Liberty and the specification's analysis power)
+     - 47.92
+     - 47.92
+   * - standard cells
+     - 12.54
+     - 10.82
+   * - of it, switching
+     - 5.29
+     - 4.31
+
+The macros' share is the same in both runs, since most of it is their clock pins' internal power and
+the fixed analysis power that sign-off adds, so the standard cells carry the whole difference: the
+virus draws 16% more there.
