@@ -241,18 +241,46 @@ proc hold_routed_nets {block} {
 }
 
 # The router gets the route stage's fixed thread count, so that a run repeats. Its iterations are
-# bounded, since a marker against a held wire cannot be cleared by the router.
+# bounded, since a marker against a held wire cannot be cleared by the router: in base-4's ECO the
+# markers stopped falling after the sixth iteration.
 set_thread_count $::env(DETAILED_ROUTE_THREADS)
 set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 file delete -force $drc_report
 set route_arguments [list -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter 8]
+  -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter 5]
+
+# Cells that repair added or resized have no access points, while the others keep the route stage's,
+# and the router then crashes when it writes them back (dbITerm::setAccessPoint). Every cell's access
+# points are cleared before each router call, and the router computes them all again.
+proc clear_access_points {block} {
+  set masters {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPinAccessIdx] >= 16} {
+      utl::error FLW 953 "[$inst getName] has access pattern [$inst getPinAccessIdx], more than can be cleared."
+    }
+    $inst setPinAccessIdx -1
+    dict set masters [[$inst getMaster] getName] [$inst getMaster]
+  }
+  dict for {name master} $masters {
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        for {set index 0} {$index < 16} {incr index} {
+          $mpin clearPinAccess $index
+        }
+      }
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
 
 # A pin that a neighbouring change left without an access point stops the router with DRT-1231, also
 # on nets that repair never touched. Those nets lose their wires too, and the router runs again.
 proc route_eco {block arguments} {
   set log $::env(LOG_DIR)/5_4_eco_route.log
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    clear_access_points $block
     if {![catch {tee -file $log "detailed_route $arguments"} message]} {
       return
     }

@@ -131,11 +131,8 @@ ECO stage
 
 The first full run of ``flow/eco.tcl`` read, after OpenRCX extraction of the routed database, SS setup
 -10.1 ps (TNS -28.5 ps), FF hold -10.9 ps (TNS -172.7 ps) with shift mode's hold view included, and 11
-slew violations. It added the IR hot-spot straps then in the stage (117 straps and 4,294 vias above M6;
-9 signal nets with M7 guides under them), repaired 99 cells, and routed again 202 nets that repair
-touched and the one net of the route stage's last marker. Its detailed route reran the router's first
-iteration over the whole core at the pace of the route stage's own, and at 30% reported 996,788
-violations, against none at 20%, with 40 GB in use. We stopped it there, took the strap step out of the
-stage (``runs/ir_drop.rst``), and the session ended before the stage could run again. Base-4 has no
-final database yet; its routed database (``5_3_fillcell.odb``) is kept by content hash for the ECO,
-final and sign-off stages of the next session.
+slew violations. Its router reported about a million violations a third into its first iteration, in
+that run and in two more without the IR strap step that it then held; the cause, the fix (every
+untouched net held as a special net while the router runs) and the runs that followed are in
+``runs/eco_route.rst``. Signoff-3 ran the whole sign-off on this routed database without the ECO
+(``runs/signoff_3.rst``).

@@ -56,14 +56,47 @@ the guides of a special net (``DRT-0218 Guide is not connected to design``, eco-
 copies are destroyed and each net gets its own wire back, unchanged. The route stage's last marker net
 is among the nets routed again.
 
-With all 89,317 untouched nets held, eco-5 (commit of this record) repaired 1,670 cells (1,664 hold
-buffers, since hold now keeps 8 ps, see ``flow/eco.tcl``) and routed 3,341 nets: the first iteration
-took 11 minutes at 28.8 GB and left 911 violations, then 89, 51, 21, 21, 14, and 14 from the sixth to
-the eleventh iteration. The markers left lie against held wires, which the router cannot move, so eco-5
-was stopped there.
+With the untouched nets held, the stage went through four more runs:
 
-The stage therefore bounds each router call to eight iterations. The nets of each marker left, with
-every net that has a wire within 1 um of it, old or new, then lose their wires and get their guides
-back, and are routed again with every other net held, in up to three rounds. The stage fails if a
-marker is left after them.
+.. list-table::
+   :header-rows: 1
 
+   * - run
+     - change
+     - router
+     - result
+   * - eco-4
+     - 89,317 nets held, their guides kept
+     - stopped at once with ``DRT-0218 Guide is not connected to design`` on held nets
+     - guides of held nets are cleared
+   * - eco-5
+     - guides cleared; hold repair keeps 8 ps and setup 5 ps (1,664 hold buffers, 1,670 cells, 3,341
+       nets to route)
+     - first iteration 11 minutes, 28.8 GB, 911 violations; then 89, 51, 21, 21, and 14 from the
+       fifth to the eleventh iteration
+     - stopped: the markers left lie against held wires, which the router cannot move
+   * - eco-6
+     - each router call bounded to eight iterations; the nets of each marker left, with every net that
+       has a wire within 1 um of it, lose their wires and get their guides back, and are routed again
+       with the rest held, in up to three rounds
+     - the same 911 to 14 in eight iterations, 33 minutes, 35.6 GB; then a crash as the router wrote its
+       result (signal 11 in ``dbITerm::setAccessPoint``, from ``io::Writer::updateDbAccessPoints``)
+     - the new and resized cells had no access points while the others kept the route stage's; every
+       cell's access points are now cleared before each router call, so that the router computes them
+       all again, and each call is bounded to six iterations
+   * - eco-7
+     - access points cleared before each call, calls bounded to six iterations (this commit's
+       ``flow/eco.tcl``)
+     - first call: the same 911 to 14 in six iterations, 27 minutes, and no crash; round 1 freed 903
+       nets (the markers' nets and every net within 1 um) and held 92,658
+     - the second call stopped at once: ``DRT-0215 Pin ... not covered by guide`` on 1,001 pins and
+       ``DRT-0218 Guide is not connected to design`` on 591 freed nets, whose guides the stage had
+       saved when it held them and created again when it freed them. Not yet understood
+
+The stage therefore still writes no routed database. The first router call is now sound: it routes
+3,341 nets in 27 minutes to 14 markers against held wires, with no crash. What is left is to route the
+nets of those markers again. Two ways are open for the next run: give the freed nets new guides from a
+global route instead of their saved ones (the guide boxes may not come back as the router wrote them;
+``dbGuide`` holds a via layer and flags that we copied without checking their meaning), or free only
+the new nets of each marker, whose guides come from the ECO's own global route, and let them move
+around the held wires.

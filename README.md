@@ -34,7 +34,7 @@ stands in `signoff/pending` with its figure.
 | signal slew | at most 0.32 ns | 0.401 ns, 11 pins at SS, before the ECO | `signoff-3` |
 | LVS, DRC, parasitics, RTL against netlist | pass | pass (9 of 13,720 registers compared by simulation, not proved) | `signoff-3` |
 | static IR drop at virus power | 2.4% per rail | VDD 2.02%, VSS 1.63% (3.39% and 2.56% before hot spot 1) | `signoff-3`, `make ir-before` |
-| power at the virus | virus above the sustained run | 60.46 mW (47.92 mW of it macros) | `signoff-3` |
+| power at the virus | virus above the sustained run | 60.47 mW (47.92 mW of it macros) against 58.74 mW for the sustained run | `signoff-3`, `make power-sustained` |
 | scan chains | 16, lengths within one flop, shift through each | 16 of 846 to 847 flops, 13,551 scan flops, each shifted in simulation of the final netlist | `signoff-3` database |
 | four-state run on the final netlist | no control output unknown after reset | passes | `signoff-3` database |
 | bench coverage | 90% of lines and branches | passed | sign-off `coverage` |
@@ -48,8 +48,9 @@ stage, slack, overflow, DRC count and area.
 ## What is open
 
 - The ECO stage (`flow/eco.tcl`) has not yet written a routed database. Its router needs every
-  untouched net held as a special net (`runs/eco_route.rst`); with that, its first run left 14 markers
-  against held wires, and the stage now reroutes the nets around each marker in up to three rounds.
+  untouched net held as a special net and every cell's access points cleared (`runs/eco_route.rst`);
+  with that, its first router call routes 3,341 nets to 14 markers against held wires in 27 minutes.
+  Routing the nets of those markers again stops on their restored route guides (DRT-0218).
 - Clock slew on one trunk net of the register tree (103 ps at TT against 60 ps). The ECO stage does
   not repair clock nets yet; splitting that net's far loads onto a clone of its driver is the next step.
 - Sign-off of the ECO's database, the record row, and release 1.0 with the hand-off views of a closed
