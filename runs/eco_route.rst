@@ -95,8 +95,10 @@ With the untouched nets held, the stage went through four more runs:
 
 The stage therefore still writes no routed database. The first router call is now sound: it routes
 3,341 nets in 27 minutes to 14 markers against held wires, with no crash. What is left is to route the
-nets of those markers again. Two ways are open for the next run: give the freed nets new guides from a
-global route instead of their saved ones (the guide boxes may not come back as the router wrote them;
-``dbGuide`` holds a via layer and flags that we copied without checking their meaning), or free only
-the new nets of each marker, whose guides come from the ECO's own global route, and let them move
-around the held wires.
+nets of those markers again. The freed nets' pins got new access points in the second call, since
+every cell's are cleared, and an access point in a gcell that the net's old guide does not cover gives
+exactly ``DRT-0215`` and then ``DRT-0218``; we have not checked that this is what happened. Two ways
+are open for the next run: give the freed nets new guides from the incremental global route, by marking
+them changed between ``global_route -start_incremental`` and ``-end_incremental``, or free only the new
+nets of each marker, which the router has just routed with guides of this run, and let them move around
+the held wires.
