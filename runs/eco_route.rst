@@ -85,7 +85,7 @@ With the untouched nets held, the stage went through four more runs:
        cell's access points are now cleared before each router call, so that the router computes them
        all again, and each call is bounded to six iterations
    * - eco-7
-     - access points cleared before each call, calls bounded to six iterations (this commit's
+     - access points cleared before each call, calls bounded to six iterations (the committed
        ``flow/eco.tcl``)
      - first call: the same 911 to 14 in six iterations, 27 minutes, and no crash; round 1 freed 903
        nets (the markers' nets and every net within 1 um) and held 92,658
@@ -95,10 +95,13 @@ With the untouched nets held, the stage went through four more runs:
 
 The stage therefore still writes no routed database. The first router call is now sound: it routes
 3,341 nets in 27 minutes to 14 markers against held wires, with no crash. What is left is to route the
-nets of those markers again. The freed nets' pins got new access points in the second call, since
-every cell's are cleared, and an access point in a gcell that the net's old guide does not cover gives
-exactly ``DRT-0215`` and then ``DRT-0218``; we have not checked that this is what happened. Two ways
-are open for the next run: give the freed nets new guides from the incremental global route, by marking
-them changed between ``global_route -start_incremental`` and ``-end_incremental``, or free only the new
-nets of each marker, which the router has just routed with guides of this run, and let them move around
-the held wires.
+nets of those markers again.
+
+Eco-8 tried new guides for the freed nets: in the rerouting round, each freed net lost its restored
+guides and had one pin disconnected and connected again between ``global_route -start_incremental``
+and ``-end_incremental``, so that the incremental global route would take it as changed. The second
+router call stopped the same way (``DRT-0215`` on 1,001 pins, then ``DRT-0218``), so the saved guides
+are not the cause; whether the global route gave those nets any guides was not read, since it printed
+nothing. That change is not in the committed stage. Still to check: whether the freed nets' pins lose
+their access to the held wires' shapes around them, and whether freeing only the new nets of each
+marker lets the round run.

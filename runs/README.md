@@ -27,4 +27,4 @@ Each run that decided something has a short record beside this table.
 | base-4 | commit a7e6137 (flow and RTL) | detailed route to one marker after 64 iterations (3 h 19 min, 33.8 GB); ECO stage and sign-off follow | -10.1 (flow's extraction, before the ECO) | -28.5 | met | -10.9 at FF before the ECO | 0 | 23,538 after the first iteration, 1 at the end | 84,484 synthesized | 51.97% | [base_4.rst](base_4.rst) |
 | ir-probe-10, 11 | commit 09c491f (base-3's database with base-4's grid) | sign-off power and ir only, with the hot-spot straps of `flow/mesh_top.tcl`: VDD 2.54% with M8 and M9 alone, 2.04% (VSS 1.64%) with M7 as well | | | | | | | | | [ir_drop.rst](ir_drop.rst) |
 | signoff-3 | commit 09c491f (flow), a7e6137 (RTL) | whole sign-off on base-4's route-stage database without the ECO, final stage run by hand in variant `base_route`: SIGNOFF FAIL, 18 checks pass, the 6 failures are pending rows to remove, 5 open (routing, slack, clocks, electrical, record); IR VDD 2.02%, VSS 1.63%; 60.46 mW | -10.1 | -28.5 | met | -10.9 at FF, -4.5 at SS | 0 | 1 router marker, 0 deck markers | 84,474 synthesized, 90,332 placed | 54.4% at the end | [signoff_3.rst](signoff_3.rst) |
-| eco-1 to eco-7 | commits b9a50dc to this one (ECO stage on base-4's routed database) | ECO stage, never to a routed database: the router reported about a million violations until the untouched nets were held as special nets; then 911 violations after the first iteration and 14 after the sixth (27 minutes), and the rerouting round of the markers' nets stopped on DRT-0218 | -10.1 before repair (flow) | -28.5 | met | -10.9 at FF before repair | | 14 router markers after the first call of eco-7 | 1,670 cells added or resized by repair | | [eco_route.rst](eco_route.rst) |
+| eco-1 to eco-8 | commits b9a50dc to fcdb46e (ECO stage on base-4's routed database) | ECO stage, never to a routed database: the router reported about a million violations until the untouched nets were held as special nets; then 911 violations after the first iteration and 14 after the sixth (27 minutes), and the rerouting round of the markers' nets stopped on DRT-0218, with saved or new guides | -10.1 before repair (flow) | -28.5 | met | -10.9 at FF before repair | | 14 router markers after the first call of eco-7 | 1,670 cells added or resized by repair | | [eco_route.rst](eco_route.rst) |
