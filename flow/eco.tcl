@@ -14,6 +14,7 @@ set_propagated_clock [all_clocks]
 read_spef_corners $::env(OBJECTS_DIR)/5_4_eco_before.spef
 report_corner_slack eco-before
 report_electrical eco-before
+report_clock_sink_slew eco-before
 
 # SNAPSHOT
 # Cells and pin lists before repair, to find what the repair changed. The fillers go first, so that they

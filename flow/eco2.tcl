@@ -16,6 +16,7 @@ set_propagated_clock [all_clocks]
 read_spef_corners $::env(OBJECTS_DIR)/5_4_eco2_before.spef
 report_corner_slack eco2-before
 report_electrical eco2-before
+report_clock_sink_slew eco2-before
 
 # SNAPSHOT
 # As in the first pass: cells and pin lists before repair, fillers removed first.
@@ -46,11 +47,46 @@ global_route -start_incremental
 # worst, on leaf nets of 10 to 20 sinks whose wires run up to 116 um (clknet_leaf_5_fab_clk, with 88 um
 # on M4), behind the DMA, transform and predictor leaf buffers. The flow's slow corner reads those
 # slews about 10% above sign-off's typical one (89.1 against 80.6 ps). Each clock net with a sink over
-# 60 ps at the slow corner, driven by a buffer, gets a second buffer of the same kind on the same parent
-# net: the sinks are split in two at the median along the net's longer side, and the half farther from
-# the driver moves to the new buffer, placed at its centre. The tree keeps its depth.
-proc clock_sink_slew {pin} {
-  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+# 60 ps at the slow corner, driven by a buffer, has its sinks bisected at the median along the longer
+# side of their spread, again and again, until no group spreads over more than 30 um (the tree's own
+# cluster diameter); with sinks that lie closer together than that, in two halves. The group nearest
+# to the driver stays on it, and each other group gets a buffer of the same kind on the same parent
+# net, placed at its centre. The tree keeps its depth. In eco-12 a single split in two halves left
+# u_dma.stage2[116] on the driver's half of clknet_leaf_5_fab_clk at 75.5 ps (signoff-5).
+proc sink_spread {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc halve_sinks {points} {
+  lassign [sink_spread $points] spread_x spread_y
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+}
+
+proc bisect_sinks {points limit} {
+  if {[llength $points] < 2 || [tcl::mathfunc::max {*}[sink_spread $points]] <= $limit} {
+    return [list $points]
+  }
+  set groups {}
+  foreach half [halve_sinks $points] {
+    lappend groups {*}[bisect_sinks $half $limit]
+  }
+  return $groups
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $group {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
 }
 
 proc split_clock_net {block net} {
@@ -64,53 +100,63 @@ proc split_clock_net {block net} {
     }
   }
   if {$driver eq "" || [llength $loads] < 2} {
-    return 0
+    return {}
   }
   set inst [$driver getInst]
   set master [$inst getMaster]
   if {![string match BUF* [$master getName]]} {
     utl::warn FLW 971 "[$net getName] is driven by [$master getName], which is not split."
-    return 0
+    return {}
   }
   set points {}
   foreach iterm $loads {
     set box [[$iterm getInst] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend points [list $iterm $x $y]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= \
-    ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  set low [lrange $points 0 [expr {$half - 1}]]
-  set high [lrange $points $half end]
-  lassign [$inst getLocation] driver_x driver_y
-  set driver_coordinate [expr {$axis == 1 ? $driver_x : $driver_y}]
-  set low_mean [expr {[::tcl::mathop::+ {*}[lmap point $low {lindex $point $axis}]] / double([llength $low])}]
-  set high_mean [expr {[::tcl::mathop::+ {*}[lmap point $high {lindex $point $axis}]] / double([llength $high])}]
-  set far [expr {abs($high_mean - $driver_coordinate) >= abs($low_mean - $driver_coordinate) ? $high : $low}]
+  set groups [bisect_sinks $points [expr {round(30.0 * [$block getDbUnitsPerMicron])}]]
+  if {[llength $groups] < 2} {
+    set groups [halve_sinks $points]
+  }
+  # The driver keeps the group whose centre lies nearest to it.
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest -1
+  set nearest_distance 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [group_centre [lindex $groups $index]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
   set parent [[$inst findITerm A] getNet]
-  set name [$inst getName]_split
-  set clone [odb::dbInst_create $block $master $name]
-  set clone_net [odb::dbNet_create $block [$net getName]_split]
-  $clone_net setSigType CLOCK
-  [$clone findITerm A] connect $parent
-  [$clone findITerm Y] connect $clone_net
-  set sum_x 0
-  set sum_y 0
-  foreach point $far {
-    lassign $point iterm x y
-    $iterm disconnect
-    $iterm connect $clone_net
-    incr sum_x $x
-    incr sum_y $y
+  set sizes {}
+  set count 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index == $nearest} {
+      lappend sizes "[llength $group] kept"
+      continue
+    }
+    incr count
+    set suffix [expr {$count == 1 ? "_split" : "_split$count"}]
+    set clone [odb::dbInst_create $block $master [$inst getName]$suffix]
+    set clone_net [odb::dbNet_create $block [$net getName]$suffix]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $parent
+    [$clone findITerm Y] connect $clone_net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+    lappend sizes [llength $group]
   }
-  $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
-  $clone setPlacementStatus PLACED
-  return [llength $far]
+  return $sizes
 }
 
 proc split_slow_clock_nets {block limit} {
@@ -124,9 +170,9 @@ proc split_slow_clock_nets {block limit} {
   }
   set split 0
   dict for {name net} $nets {
-    set moved [split_clock_net $block $net]
-    if {$moved > 0} {
-      utl::info FLW 972 "eco2: $name split, $moved sinks to ${name}_split"
+    set sizes [split_clock_net $block $net]
+    if {[llength $sizes] > 1} {
+      utl::info FLW 972 "eco2: $name split into [llength $sizes] groups of sinks: [join $sizes {, }]"
       incr split
     }
   }

@@ -1,5 +1,5 @@
-# Procedures of the ECO stage, shared by its sessions: the repair and first route (eco.tcl), each
-# rerouting round (eco_round.tcl) and the end (eco_end.tcl).
+# Procedures of the ECO stage, shared by its sessions: the repair and first route (eco.tcl, eco2.tcl),
+# each rerouting round (eco_round.tcl), the clean-up call (eco_clean.tcl) and the end (eco_end.tcl).
 #
 # Every router call runs in a session of its own. The router keeps its own copy of the design from its
 # first call in a session, and a second call in the same session did not see the nets that the stage had
@@ -28,6 +28,30 @@ proc read_spef_corners {spef} {
 proc report_electrical {stage} {
   utl::info FLW 940 [format "%s: %d slew and %d capacitance violations" $stage \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+# The slew at a register's clock pin, the larger of rise and fall over the loaded corners, and the
+# worst of them all, which sign-off's clock check judges at the typical corner against 60 ps.
+proc clock_sink_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc report_clock_sink_slew {stage} {
+  set worst 0
+  set worst_pin ""
+  set over 0
+  foreach pin [all_registers -clock_pins] {
+    set slew [clock_sink_slew $pin]
+    if {$slew > 60} {
+      incr over
+    }
+    if {$worst_pin eq "" || $slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  utl::info FLW 966 [format "%s: worst register clock pin slew %.1f ps at %s, %d pins over 60 ps" \
+    $stage $worst $worst_pin $over]
 }
 
 proc routed_nets {block} {
@@ -204,9 +228,10 @@ proc boxes_meet {a b} {
 }
 
 # THE ROUTER CALL
-# Every net with wires is held, the rest is routed. The router gets the route stage's fixed thread
-# count, so that a run repeats, and at most six iterations, since a marker against a held wire cannot be
-# cleared in place: in base-4's ECO the markers stopped falling after the sixth iteration.
+# In a rerouting call every net with wires is held, the rest is routed. The router gets the route
+# stage's fixed thread count, so that a run repeats, and at most six iterations (-droute_end_iter 5), since a marker against a
+# held wire cannot be cleared in place: in base-4's ECO the markers stopped falling after the sixth
+# iteration.
 #
 # A pin that a neighbouring change left without an access point stops the router with DRT-1231, also
 # on nets that repair never touched. Those nets then lose their wires, everything else is as before the
@@ -215,17 +240,51 @@ proc boxes_meet {a b} {
 # The status file tells the stage's next session what is left: 'clean' when the router left no marker,
 # 'markers N' otherwise, and 'unrouted' after a call that stopped on DRT-1231.
 proc route_held {block} {
+  route_call $block 1 5
+}
+
+# CLEAN-UP CALL
+# The router does not hold its new wires to the corner-spacing and end-of-line rules against the
+# shapes of held nets: signoff-5 found 292 corner-spacing and 37 end-of-line markers between ECO-routed
+# nets and held neighbours on eco-12's database, after router calls that had reported none. The pass
+# therefore ends with a call in which no net is held. Every net then has its wires and its guides, so
+# the router's first three iterations (its incremental mode) route nothing and check every wire against
+# every other, and the later ones rip up and reroute the nets at each marker that they find. The call
+# ends at the 13th iteration (-droute_end_iter 12) at the latest.
+proc route_clean {block} {
+  set missing 0
+  foreach net [routed_nets $block] {
+    if {[$net isSpecial]} continue
+    if {[$net getWire] eq "NULL"} {
+      if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        utl::error FLW 964 "[$net getName] has no wire before the clean-up call."
+      }
+      continue
+    }
+    if {[llength [$net getGuides]] == 0} {
+      incr missing
+    }
+  }
+  utl::info FLW 965 "eco clean-up: $missing routed nets without route guides"
+  route_call $block 0 12
+}
+
+proc route_call {block hold end_iteration} {
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
   set status $::env(RESULTS_DIR)/5_4_eco.status
   set log $::env(LOG_DIR)/5_4_eco_route.log
   file delete -force $report.new $status
-  hold_routed_nets $block
+  if {$hold} {
+    hold_routed_nets $block
+  }
   clear_access_points $block
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
   set arguments [list -output_drc $report.new -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter 5]
+    -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter $end_iteration]
   set failed [catch {tee -file $log -append "detailed_route $arguments"} message]
-  release_held_nets
+  if {$hold} {
+    release_held_nets
+  }
   set channel [open $status w]
   if {$failed} {
     set channel_log [open $log]

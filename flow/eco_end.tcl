@@ -43,9 +43,11 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # SLACK AFTER
+set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OBJECTS_DIR)/5_4_eco_after.spef
 read_spef_corners $::env(OBJECTS_DIR)/5_4_eco_after.spef
 report_corner_slack eco-after
 report_electrical eco-after
+report_clock_sink_slew eco-after
