@@ -283,3 +283,41 @@ margin (commit 5039079):
    * - end
      - 0 markers, 0 antenna violations; after, on the flow's extraction: SS setup +16.0 ps, SS hold
        +10.8 ps, FF hold +5.6 ps, no slew or capacitance violation
+
+Markers that the router does not see (probe eco-p3)
+---------------------------------------------------
+
+Sign-off's routing check of eco-12's database (``runs/signoff_5.rst``) found 292 corner-spacing and 37
+end-of-line markers between ECO-routed wires and their neighbours, where every router call of eco-11
+and eco-12 had ended with none. Probe eco-p3 reproduced that on a small design and tried a remedy.
+It ran on the stock ORFS ``gcd`` design of the asap7 platform (441 nets), routed by the stock flow on
+two threads, with the stage's own procedures of ``flow/eco_common.tcl``; the router's checker
+(``drt::check_drc`` over the whole block, in a fresh session) counted the markers of each database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - router's own count at its end
+     - checker, fresh session
+   * - stock route (``5_2_route.odb``)
+     - 0
+     - 5: one corner spacing (``_126_`` against ``_128_`` on M2) and four on one via of ``net124`` on M3
+   * - a held reroute: the wires of every fourth signal net (106) destroyed, the other 325 held as
+       special nets, ``route_held``
+     - 0
+     - 7, all corner spacing on M2 and M3: six new, and the stock route's ``_126_`` marker
+   * - that database after a clean-up call: no net held, ``route_clean``
+     - 4 in its three incremental iterations, 0 after its fourth (32 s)
+     - 1: the stock route's ``_126_`` marker
+
+The router thus checks wires that it routes against held (special) wires without the corner-spacing
+rule, as sign-off's check found at full size; with every net regular and routed, its incremental
+iterations route nothing, find those markers, and its next iteration reroutes the nets at them. The
+one marker that the stock route itself leaves is not seen by the router with or without holding (its
+own count was 0 there too), and the checker's four ``net124`` markers may be of the kind that
+sign-off leaves out at the checker's tile edges; we did not read sign-off on this design.
+
+Since commit 652fb86 each ECO pass ends its rounds with that clean-up call (``flow/eco_clean.tcl``,
+at most 13 iterations); if it leaves markers, the rounds and the clean-up run once more, and the end
+fails unless the status is clean.
