@@ -318,6 +318,7 @@ one marker that the stock route itself leaves is not seen by the router with or 
 own count was 0 there too), and the checker's four ``net124`` markers may be of the kind that
 sign-off leaves out at the checker's tile edges; we did not read sign-off on this design.
 
-Since commit 652fb86 each ECO pass ends its rounds with that clean-up call (``flow/eco_clean.tcl``,
-at most 13 iterations); if it leaves markers, the rounds and the clean-up run once more, and the end
-fails unless the status is clean.
+The second ECO pass now ends its rounds with that clean-up call on the whole database
+(``flow/eco_clean.tcl``, at most 13 iterations), which also serves the wires of the first pass; if it
+leaves markers, the rounds and the clean-up run once more, and the end fails unless the status is
+clean.
