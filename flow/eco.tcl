@@ -118,6 +118,13 @@ proc move_macro_up {block name distance} {
 
 set macro_nets [move_macro_up $block u_coef_buf0.u_macro 0.768]
 
+# CLOCK LEAF SLEW
+# The leaf nets with a sink over 55 ps at the slow corner are bisected into groups of at most 30 um
+# (eco_common.tcl), ahead of the trunk and on the route stage's extraction, so that the second pass
+# repairs hold on their routed and extracted wires. The slow corner reads about 10% above sign-off's
+# typical one (89.1 against 80.6 ps in signoff-4), and 55 ps leaves room for what rerouting adds.
+split_slow_clock_nets $block 55 30
+
 # CLOCK TRUNK
 # signoff-3 read 103 ps of clock slew at TT (limit 60) on the far loads of the register tree's trunk net
 # clknet_2_3__leaf_core_clk_regs. Its driver stands 27 um north of its parent's driver, at the centre

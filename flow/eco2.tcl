@@ -2,10 +2,11 @@
 # left, on the flow's extraction: setup -7.4 ps at the slow corner on three endpoints behind
 # u_parser.inflight_q, where repair_timing stopped; hold -0.3 ps at the fast corner on one scan hop in
 # the transform; and slew up to 400 ps (limit 320) on the five loads of the scan_mode port buffer's
-# net, which repair passes over because func.sdc holds scan_mode by case analysis. Sign-off (signoff-4)
-# added clock slew on long leaf nets. This pass splits those nets, frees scan_mode for repair_design,
-# swaps cells on the setup paths to the SLVT cell of the same footprint, repairs hold, and routes the
-# changed nets with the rounds of the first pass.
+# net, which repair passes over because func.sdc holds scan_mode by case analysis. This pass frees
+# scan_mode for repair_design, swaps cells on the setup paths to the SLVT cell of the same footprint,
+# repairs hold on the extracted wires of the first pass's clock changes, and routes the changed nets
+# with the rounds of the first pass. Clock leaf nets are bisected in the first pass, whose wires this
+# pass's hold repair then reads; here a net is only halved.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco1.odb 5_4_eco1.sdc
 source $::env(FLOW_DIR)/corner_slack.tcl
@@ -43,142 +44,11 @@ foreach net [routed_nets $block] {
 global_route -start_incremental
 
 # CLOCK LEAF SLEW
-# signoff-4 (eco-9 and eco-10) read clock slew over 60 ps at TT on 22 register clock pins, 80.6 ps at
-# worst, on leaf nets of 10 to 20 sinks whose wires run up to 116 um (clknet_leaf_5_fab_clk, with 88 um
-# on M4), behind the DMA, transform and predictor leaf buffers. The flow's slow corner reads those
-# slews about 10% above sign-off's typical one (89.1 against 80.6 ps). Each clock net with a sink over
-# 60 ps at the slow corner, driven by a buffer, has its sinks bisected at the median along the longer
-# side of their spread, again and again, until no group spreads over more than 30 um (the tree's own
-# cluster diameter); with sinks that lie closer together than that, in two halves. The group nearest
-# to the driver stays on it, and each other group gets a buffer of the same kind on the same parent
-# net, placed at its centre. The tree keeps its depth. In eco-12 a single split in two halves left
-# u_dma.stage2[116] on the driver's half of clknet_leaf_5_fab_clk at 75.5 ps (signoff-5).
-proc sink_spread {points} {
-  set xs [lmap point $points {lindex $point 1}]
-  set ys [lmap point $points {lindex $point 2}]
-  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
-    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
-}
-
-proc halve_sinks {points} {
-  lassign [sink_spread $points] spread_x spread_y
-  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
-  set points [lsort -integer -index $axis $points]
-  set half [expr {[llength $points] / 2}]
-  return [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
-}
-
-proc bisect_sinks {points limit} {
-  if {[llength $points] < 2 || [tcl::mathfunc::max {*}[sink_spread $points]] <= $limit} {
-    return [list $points]
-  }
-  set groups {}
-  foreach half [halve_sinks $points] {
-    lappend groups {*}[bisect_sinks $half $limit]
-  }
-  return $groups
-}
-
-proc group_centre {group} {
-  set sum_x 0
-  set sum_y 0
-  foreach point $group {
-    incr sum_x [lindex $point 1]
-    incr sum_y [lindex $point 2]
-  }
-  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-}
-
-proc split_clock_net {block net} {
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } else {
-      lappend loads $iterm
-    }
-  }
-  if {$driver eq "" || [llength $loads] < 2} {
-    return {}
-  }
-  set inst [$driver getInst]
-  set master [$inst getMaster]
-  if {![string match BUF* [$master getName]]} {
-    utl::warn FLW 971 "[$net getName] is driven by [$master getName], which is not split."
-    return {}
-  }
-  set points {}
-  foreach iterm $loads {
-    set box [[$iterm getInst] getBBox]
-    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  set groups [bisect_sinks $points [expr {round(30.0 * [$block getDbUnitsPerMicron])}]]
-  if {[llength $groups] < 2} {
-    set groups [halve_sinks $points]
-  }
-  # The driver keeps the group whose centre lies nearest to it.
-  set box [$inst getBBox]
-  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest -1
-  set nearest_distance 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    lassign [group_centre [lindex $groups $index]] x y
-    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-    if {$nearest < 0 || $distance < $nearest_distance} {
-      set nearest $index
-      set nearest_distance $distance
-    }
-  }
-  set parent [[$inst findITerm A] getNet]
-  set sizes {}
-  set count 0
-  for {set index 0} {$index < [llength $groups]} {incr index} {
-    set group [lindex $groups $index]
-    if {$index == $nearest} {
-      lappend sizes "[llength $group] kept"
-      continue
-    }
-    incr count
-    set suffix [expr {$count == 1 ? "_split" : "_split$count"}]
-    set clone [odb::dbInst_create $block $master [$inst getName]$suffix]
-    set clone_net [odb::dbNet_create $block [$net getName]$suffix]
-    $clone_net setSigType CLOCK
-    [$clone findITerm A] connect $parent
-    [$clone findITerm Y] connect $clone_net
-    foreach point $group {
-      set iterm [lindex $point 0]
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    $clone setLocation {*}[group_centre $group]
-    $clone setPlacementStatus PLACED
-    lappend sizes [llength $group]
-  }
-  return $sizes
-}
-
-proc split_slow_clock_nets {block limit} {
-  set nets {}
-  foreach pin [all_registers -clock_pins] {
-    if {[clock_sink_slew $pin] <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
-    }
-  }
-  set split 0
-  dict for {name net} $nets {
-    set sizes [split_clock_net $block $net]
-    if {[llength $sizes] > 1} {
-      utl::info FLW 972 "eco2: $name split into [llength $sizes] groups of sinks: [join $sizes {, }]"
-      incr split
-    }
-  }
-  utl::info FLW 973 "eco2: $split clock nets split for sinks over $limit ps at the slow corner"
-}
-split_slow_clock_nets $block 60
+# Rerouting in the first pass can slow a leaf net that it did not split (clknet_leaf_40_fab_clk and a
+# predictor leaf in eco-13). Such a net is split once, in two halves, since this pass repairs hold
+# without the new nets' wires; halves cost eco-12 nothing at the fast corner (+5.6 ps after routing),
+# where the bisection into up to six groups of eco-14 left -13.9 ps.
+split_slow_clock_nets $block 60 0
 
 # SCAN MODE
 # The scan_mode port buffer drives five loads 50 to 130 um away. Repair sees the net only without the

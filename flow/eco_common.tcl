@@ -63,6 +63,162 @@ proc routed_nets {block} {
   return $nets
 }
 
+# CLOCK LEAF SPLIT
+# signoff-4 (eco-9 and eco-10) read clock slew over 60 ps at TT on 22 register clock pins, 80.6 ps at
+# worst, on leaf nets of 10 to 20 sinks whose wires run up to 116 um (clknet_leaf_5_fab_clk, with 88 um
+# on M4). A leaf net with a sink over the limit, driven by a buffer, has its sinks bisected at the
+# median along the longer side of their spread until no group of six or more sinks spreads over the
+# given span, or, with no span or with sinks closer together than that, split in two halves. The group
+# nearest to the driver stays on it, and each other group gets a buffer of the same kind on the same
+# parent net, placed at its centre, so the tree keeps its depth. Each new buffer loads the parent net
+# and delays the sibling leaves: in eco-14, 15 new buffers on fab_clk's leaves left 142 DMA input
+# registers 14 ps short of hold at the fast corner, hence the smallest group of three. A single split in two halves left
+# u_dma.stage2[116] on the driver's half of clknet_leaf_5_fab_clk at 75.5 ps (signoff-5). Only nets
+# whose loads are all register or macro clock pins are leaves; a net that also drives clock buffers is
+# a trunk.
+proc sink_spread {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc halve_sinks {points} {
+  lassign [sink_spread $points] spread_x spread_y
+  set axis [expr {$spread_x >= $spread_y ? 1 : 2}]
+  set points [lsort -integer -index $axis $points]
+  set half [expr {[llength $points] / 2}]
+  return [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+}
+
+proc bisect_sinks {points limit} {
+  if {[llength $points] < 6 || [tcl::mathfunc::max {*}[sink_spread $points]] <= $limit} {
+    return [list $points]
+  }
+  set groups {}
+  foreach half [halve_sinks $points] {
+    lappend groups {*}[bisect_sinks $half $limit]
+  }
+  return $groups
+}
+
+proc group_centre {group} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $group {
+    incr sum_x [lindex $point 1]
+    incr sum_y [lindex $point 2]
+  }
+  return [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+}
+
+proc split_clock_net {block net span} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } else {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || [llength $loads] < 2} {
+    return {}
+  }
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} {
+    utl::warn FLW 971 "[$net getName] is driven by [$master getName], which is not split."
+    return {}
+  }
+  set points {}
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set groups [list $points]
+  if {$span > 0} {
+    set groups [bisect_sinks $points [expr {round($span * [$block getDbUnitsPerMicron])}]]
+  }
+  if {[llength $groups] < 2} {
+    set groups [halve_sinks $points]
+  }
+  # The driver keeps the group whose centre lies nearest to it.
+  set box [$inst getBBox]
+  set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest -1
+  set nearest_distance 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    lassign [group_centre [lindex $groups $index]] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$nearest < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+  }
+  set parent [[$inst findITerm A] getNet]
+  set sizes {}
+  set count 0
+  for {set index 0} {$index < [llength $groups]} {incr index} {
+    set group [lindex $groups $index]
+    if {$index == $nearest} {
+      lappend sizes "[llength $group] kept"
+      continue
+    }
+    incr count
+    set suffix [expr {$count == 1 ? "_split" : "_split$count"}]
+    set clone [odb::dbInst_create $block $master [$inst getName]$suffix]
+    set clone_net [odb::dbNet_create $block [$net getName]$suffix]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect $parent
+    [$clone findITerm Y] connect $clone_net
+    foreach point $group {
+      set iterm [lindex $point 0]
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    $clone setLocation {*}[group_centre $group]
+    $clone setPlacementStatus PLACED
+    lappend sizes [llength $group]
+  }
+  return $sizes
+}
+
+proc split_slow_clock_nets {block limit span} {
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [sta::sta_to_db_pin $pin] 1
+  }
+  set nets {}
+  foreach pin [all_registers -clock_pins] {
+    if {[clock_sink_slew $pin] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} continue
+    # A net that also drives clock buffers is a trunk, not a leaf
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {![dict exists $sinks $iterm]} {
+        set leaf 0
+        break
+      }
+    }
+    if {$leaf} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set split 0
+  dict for {name net} $nets {
+    set sizes [split_clock_net $block $net $span]
+    if {[llength $sizes] > 1} {
+      utl::info FLW 972 "$name split into [llength $sizes] groups of sinks: [join $sizes {, }]"
+      incr split
+    }
+  }
+  utl::info FLW 973 "$split clock leaf nets split for sinks over $limit ps at the slow corner"
+}
+
 # HELD NETS
 # With routed nets in the database, the router's first three iterations route only the nets without
 # wires, but its maze search does not see the other nets' wires, so the new routes cross them: base-4's
@@ -251,6 +407,10 @@ proc route_held {block} {
 # the router's first three iterations (its incremental mode) route nothing and check every wire against
 # every other, and the later ones rip up and reroute the nets at each marker that they find. The call
 # ends at the 13th iteration (-droute_end_iter 12) at the latest.
+#
+# The call keeps the access points that the last rerouting call wrote for every pin. Computed again
+# with no net held, one scan-enable pin got none, and the router stopped in its third iteration with
+# DRT-1231 (eco-14), where the rerouting call before had routed that pin.
 proc route_clean {block} {
   set missing 0
   foreach net [routed_nets $block] {
@@ -265,7 +425,13 @@ proc route_clean {block} {
       incr missing
     }
   }
-  utl::info FLW 965 "eco clean-up: $missing routed nets without route guides"
+  set no_access 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPinAccessIdx] < 0 && [llength [$inst getITerms]] > 2} {
+      incr no_access
+    }
+  }
+  utl::info FLW 965 "eco clean-up: $missing routed nets without route guides, $no_access cells without access points"
   route_call $block 0 12
 }
 
@@ -274,13 +440,13 @@ proc route_call {block hold end_iteration} {
   set status $::env(RESULTS_DIR)/5_4_eco.status
   set log $::env(LOG_DIR)/5_4_eco_route.log
   file delete -force $report.new $status
-  if {$hold} {
-    hold_routed_nets $block
-  }
-  clear_access_points $block
-  set_thread_count $::env(DETAILED_ROUTE_THREADS)
   set arguments [list -output_drc $report.new -output_maze $::env(RESULTS_DIR)/maze_eco.log \
     -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter $end_iteration]
+  if {$hold} {
+    hold_routed_nets $block
+    clear_access_points $block
+  }
+  set_thread_count $::env(DETAILED_ROUTE_THREADS)
   set failed [catch {tee -file $log -append "detailed_route $arguments"} message]
   if {$hold} {
     release_held_nets
