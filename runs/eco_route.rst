@@ -322,3 +322,71 @@ The second ECO pass now ends its rounds with that clean-up call on the whole dat
 (``flow/eco_clean.tcl``, at most 13 iterations), which also serves the wires of the first pass; if it
 leaves markers, the rounds and the clean-up run once more, and the end fails unless the status is
 clean.
+
+Run eco-13 (first pass on base-5)
+---------------------------------
+
+Commit 416a460, on base-5's routed database, which differs from base-4's only in what the router's
+iterations 21 to 63 would have changed around its last marker. The repair read the same figures as in
+eco-11 and made the same changes (1,682 cells, 3,520 nets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - extraction session
+     - 1 minute
+   * - repair and first router call
+     - 2,199 violations after iteration 0, 20 after iteration 5; 22.6 minutes for the session
+   * - round 1
+     - the 31 nets of the 20 markers: 134, 9, 16, 7, 7 and 0 violations; 5.5 minutes
+   * - end
+     - 0 markers, 0 antenna violations; 32 minutes for the pass; after, on the flow's extraction:
+       SS setup -3.1 ps (TNS -5.5 ps), FF hold +1.2 ps, 5 slew violations (the scan_mode net), worst
+       register clock pin slew 88.9 ps at SS (``u_dma.stage2[116]``), 38 pins over 60 ps
+
+Run eco-14 (second pass on eco-13, stopped)
+-------------------------------------------
+
+Commit 416a460, on eco-13's database, with the leaf splits still in this pass (bisected to 30 um) and
+the clean-up call at its end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - result
+   * - before, on the flow's extraction
+     - SS setup -3.1 ps, FF hold +1.2 ps, 5 slew violations; worst register clock pin slew 88.9 ps
+       at SS (``u_dma.stage2[116]``), 38 pins over 60 ps
+   * - repair
+     - 6 leaf nets bisected into 2 to 6 groups (15 new clock buffers); 48 cells to SLVT (SS setup
+       +15.7 ps); hold repair, FF hold -1.4 ps after it; 136 cells new, resized or moved, 265 nets to
+       route
+   * - router call and round 1
+     - 396, 42, 22, 10, 10 and 2 violations; the 2 nets of the 2 markers: 8, then 0
+   * - clean-up call
+     - no net held, 3 minutes of pin access (no pin without an access point); iteration 0, in the
+       router's incremental mode, routed nothing and found 2,163 markers (18 minutes, 34 GB);
+       iteration 1 found 2,154 (21 minutes); iteration 2 stopped at once with ``DRT-1231 Pin
+       u_transform.g_group[1].g_field[3].field_q[18]$_DFF_P_/SE does not have access point``
+   * - round 1 of the second call
+     - that pin's net (``net14227``) lost its wires as the stage provides and was routed with the
+       rest held: 31, 5, 0 violations
+   * - second clean-up call
+     - stopped by hand as it began: it would have met the same pin, and the run could not finish
+       within the session
+
+The end of the pass then ran by hand on the database of that last round, in a variant of its own
+(``eco14r``), to read what the repair had done once routed: SS setup +15.7 ps, SS hold +11.6 ps, no
+slew or capacitance violation, and the worst register clock pin at 65.2 ps at SS
+(``u_ctx_bank0.u_macro/rclk``, 10 pins over 60 ps; ``u_dma.stage2[116]`` no longer among them). Hold
+at FF was -13.9 ps (TNS -1,198 ps) on 142 registers, all of them DMA pipeline registers on fab_clk
+leaves that the pass had not split (``clknet_leaf_0_fab_clk`` to ``clknet_leaf_4_fab_clk``,
+``clknet_leaf_41_fab_clk``) or on the split leaf itself, behind ``dma_in``. The 15 new buffers load the
+parent nets of those leaves and delay every sibling, and the pass's hold repair had seen the new nets
+without wires (-1.4 ps). Commit 09c3b26 moves the bisection to the first pass, with groups of at
+least three sinks (4 nets and 6 new buffers on base-5's database), so that the second pass repairs
+hold on their routed and extracted wires, and leaves the second pass only a split in halves, which
+cost eco-12 nothing at FF.
