@@ -184,7 +184,10 @@ requirements. Each finding names the run that covers it.
        calls end with 0 markers, runs ``eco-9`` and ``eco-10``); ``signoff-3``: ``lvs``, ``drc`` and
        ``parasitics`` pass; ``signoff-4``: routing, DRC and LVS fail on the router patches that the
        ECO's extraction dropped; ``signoff-5`` (partial, corrected stage): LVS passes; the routing check
-       has 329 and the deck 93 corner-spacing and end-of-line markers beside wires held during the ECO
+       has 329 and the deck 93 corner-spacing and end-of-line markers beside wires held during the ECO,
+       for which the second pass now ends with a clean-up router call with no net held (probe
+       ``eco-p3``; ``eco-14`` found 2,163 router markers with it and stopped on ``DRT-1231``); run
+       ``base-5``: the router bounded at 20 iterations, 90 minutes. Open
    * - F2
      - IR drop was never measured, and the grid had been made denser before any figure.
      - serious
@@ -217,8 +220,10 @@ requirements. Each finding names the run that covers it.
        (``clknet_2_3__leaf_core_clk_regs``, 86 by 68 um, with a flop, a lockup latch and a macro's clock
        buffer on it) reaches 103 ps on 19 pins. The first ECO pass gives its six southern loads a
        second driver, and the trunk no longer misses in ``signoff-4``; long leaf nets still reach
-       80.6 ps on 22 pins there, which the second ECO pass now splits; ``signoff-5`` has 75.5 ps on
-       one pin. Open.
+       80.6 ps on 22 pins there, which the second ECO pass split in halves; ``signoff-5`` has 75.5 ps
+       on one pin. The first pass now bisects slow leaf nets into groups of at most 30 um, where the
+       routed hold repair of the second pass follows (``eco-14`` tried the bisection in the second pass:
+       the pin cleared, FF hold -13.9 ps on sibling leaves). Open.
      - run ``base-4``, ``signoff-3``, ``signoff-4`` and ``signoff-5`` ``clocks``
    * - F6
      - No stage repaired the routed database: slew over 0.32 ns on up to 36 pins at FF and the last
@@ -227,5 +232,5 @@ requirements. Each finding names the run that covers it.
      - An ECO stage on the routed database repairs slew, capacitance and timing and reroutes only
        the nets that it touched, with every other net held, one router session a call, in two
        passes (``runs/eco_route.rst``).
-     - runs ``eco-9`` to ``eco-12``; ``signoff-4`` and ``signoff-5``: ``electrical`` and ``slack``
+     - runs ``eco-9`` to ``eco-14``; ``signoff-4`` and ``signoff-5``: ``electrical`` and ``slack``
        pass in both modes at SS, TT and FF
