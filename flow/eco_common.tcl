@@ -447,13 +447,16 @@ proc route_call {block hold end_iteration} {
     clear_access_points $block
   }
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
+  set log_start [expr {[file exists $log] ? [file size $log] : 0}]
   set failed [catch {tee -file $log -append "detailed_route $arguments"} message]
   if {$hold} {
     release_held_nets
   }
   set channel [open $status w]
   if {$failed} {
+    # The log holds every call of the pass, so only this call's part is read
     set channel_log [open $log]
+    seek $channel_log $log_start
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} [read $channel_log]]
     close $channel_log
     if {$pins eq ""} {

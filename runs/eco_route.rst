@@ -390,3 +390,28 @@ without wires (-1.4 ps). Commit 09c3b26 moves the bisection to the first pass, w
 least three sinks (4 nets and 6 new buffers on base-5's database), so that the second pass repairs
 hold on their routed and extracted wires, and leaves the second pass only a split in halves, which
 cost eco-12 nothing at FF.
+
+The clean-up call on eco-14's last database (probe eco-p4)
+----------------------------------------------------------
+
+Probe eco-p4 ran the clean-up call by hand on the database of eco-14's last round, where
+``net14227`` had been routed again. A first try kept the access points of that round and passed
+``-no_pin_access``; the router then stopped at once with ``DRT-0218 Guide is not connected to design``
+on many nets, so the router does not take access points from the database in that mode. The second
+try, as committed, computed them again (3 minutes, no pin without an access point): iteration 0
+found 2,165 markers, iteration 1 2,157, and iteration 2 stopped with ``DRT-1231`` on two other pins,
+``u_dma.stage2[100]`` D and ``u_parser.g_level[1].level[12]`` D, at 80 to 90% of the iteration
+(58 minutes for the call, 34 GB).
+
+In the router's published source, ``DRT-1231`` comes from a worker that gets a pin of one of its nets
+none of whose access points lies inside its routing box. Iteration 2 shifts the worker grid by five
+g-cells, and both stops came there, while iterations 0 and 1 passed every pin. The call therefore
+does not yet reach the iterations that reroute at markers, and freeing the stopped nets (as the
+rerouting calls do) would only move the stop to the next such pin. What we have not tried: running
+the router's iterations one by one (``detailed_route -single_step_dr`` with ``drt::step_dr``), an
+incremental sweep at the grid's own offset and then marker iterations at offsets that avoid the
+stop, or finding the markers with the router's checker and routing each marker's nets together in
+a held round until the checker is clean. The route stage itself never stopped this way.
+
+The handler of ``DRT-1231`` read the whole log of the pass, which holds every call, and so also freed
+``net14227`` from the first clean-up call; it now reads only the part that its own call wrote.
