@@ -60,8 +60,10 @@ stage, slack, overflow, DRC count and area.
   end of line; 0 shorts, 0 opens) between ECO-routed nets and the neighbours that were held while they
   were routed; the router's own check reported none. The second ECO pass now ends with a clean-up
   router call with no net held. On a small design that cleared such markers (probe `eco-p3`); at full
-  size (`eco-14`) it found 2,163 markers in its first iteration, then stopped in its third on
-  `DRT-1231` (a scan-enable pin without an access point), so it has not yet cleared them.
+  size (`eco-14`, probe `eco-p4`) it found about 2,160 markers in its first iteration, then stopped in
+  its third on `DRT-1231` (a worker that gets a pin with none of its access points inside), on other
+  pins each time, so it has not yet cleared them. Running the router's iterations one at a time, or
+  rerouting each marker's nets together until the router's checker is clean, are the next tries.
 - DRC: 93 corner-spacing markers (M2.S.6, M3.S.6, M4.S.2) in one cluster at 160 to 168 by 119 to
   126 um on eco-12's database, of the same cause.
 - Clock slew: `u_dma.stage2[116]` at 75.5 ps at TT on eco-12's database. The first ECO pass now
