@@ -415,3 +415,12 @@ a held round until the checker is clean. The route stage itself never stopped th
 
 The handler of ``DRT-1231`` read the whole log of the pass, which holds every call, and so also freed
 ``net14227`` from the first clean-up call; it now reads only the part that its own call wrote.
+
+Probe eco-p5 then ran the router's iterations one at a time on eco-p3's held reroute of ``gcd`` (7
+checker markers): ``detailed_route -single_step_dr``, one incremental sweep at the grid's own offset
+(``drt::step_dr 7 0 3 8 0 8 1.0 3 1``), then marker iterations (``drt::step_dr 7 0 8 8 32 8 0.95 0 0``
+and the same at offset -1) and ``drt::step_end``. The sweep found 4 markers, the first marker
+iteration left 0, and the checker found only the stock route's one marker in the result (22 s). The
+arguments follow the shape and marker costs of the router's own schedule as we read it in its
+published source; they are not tuned. This is the form that the clean-up call can take at full size,
+with the offset of the stops left out; it has not run there.
