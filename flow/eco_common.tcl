@@ -406,7 +406,7 @@ proc route_held {block} {
 # therefore ends with a call in which no net is held. Every net then has its wires and its guides, so
 # the router's first three iterations (its incremental mode) route nothing and check every wire against
 # every other, and the later ones rip up and reroute the nets at each marker that they find. The call
-# ends at the 13th iteration (-droute_end_iter 12) at the latest.
+# ends after ten marker iterations at the latest.
 #
 # The call keeps the access points that the last rerouting call wrote for every pin. Computed again
 # with no net held, one scan-enable pin got none, and the router stopped in its third iteration with
@@ -432,7 +432,24 @@ proc route_clean {block} {
     }
   }
   utl::info FLW 965 "eco clean-up: $missing routed nets without route guides, $no_access cells without access points"
-  route_call $block 0 12
+  route_call $block 0 10
+}
+
+# The router's own schedule stops at its third iteration with DRT-1231 when nothing is held (eco-14,
+# probe eco-p4): that iteration shifts the worker grid by five g-cells, and a worker then gets a pin
+# with none of its access points inside. The clean-up call therefore runs the iterations one at a
+# time (probe eco-p5): one incremental sweep at the grid's own offset, which routes nothing and finds
+# the markers, then marker iterations at offsets 0 to -4 with the shape and marker costs of the
+# router's schedule, until no marker is left or end_iteration steps have run.
+proc clean_up_steps {arguments end_iteration} {
+  detailed_route -single_step_dr {*}$arguments
+  drt::step_dr 7 0 3 8 0 8 1.0 3 1
+  utl::info FLW 967 "eco clean-up: [drt::detailed_route_num_drvs] markers after the sweep"
+  for {set step 0} {$step < $end_iteration && [drt::detailed_route_num_drvs] > 0} {incr step} {
+    drt::step_dr 7 [expr {-($step % 5)}] 8 8 32 8 0.95 0 0
+    utl::info FLW 968 "eco clean-up: [drt::detailed_route_num_drvs] markers after step [expr {$step + 1}]"
+  }
+  drt::step_end
 }
 
 proc route_call {block hold end_iteration} {
@@ -441,14 +458,17 @@ proc route_call {block hold end_iteration} {
   set log $::env(LOG_DIR)/5_4_eco_route.log
   file delete -force $report.new $status
   set arguments [list -output_drc $report.new -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-    -or_seed $::env(OR_SEED) -verbose 1 -droute_end_iter $end_iteration]
+    -or_seed $::env(OR_SEED) -verbose 1]
   if {$hold} {
     hold_routed_nets $block
     clear_access_points $block
+    set command [list detailed_route {*}$arguments -droute_end_iter $end_iteration]
+  } else {
+    set command [list clean_up_steps $arguments $end_iteration]
   }
   set_thread_count $::env(DETAILED_ROUTE_THREADS)
   set log_start [expr {[file exists $log] ? [file size $log] : 0}]
-  set failed [catch {tee -file $log -append "detailed_route $arguments"} message]
+  set failed [catch {tee -file $log -append $command} message]
   if {$hold} {
     release_held_nets
   }
