@@ -62,8 +62,9 @@ stage, slack, overflow, DRC count and area.
   router call with no net held. On a small design that cleared such markers (probe `eco-p3`); at full
   size (`eco-14`, probe `eco-p4`) it found about 2,160 markers in its first iteration, then stopped in
   its third on `DRT-1231` (a worker that gets a pin with none of its access points inside), on other
-  pins each time, so it has not yet cleared them. Running the router's iterations one at a time, or
-  rerouting each marker's nets together until the router's checker is clean, are the next tries.
+  pins each time, so it has not yet cleared them. The call now runs the router's iterations one at a
+  time (an incremental sweep, then marker iterations at offsets that avoid the stop), which cleared
+  such markers on the small design (probe `eco-p5`) and has not run at full size to its end.
 - DRC: 93 corner-spacing markers (M2.S.6, M3.S.6, M4.S.2) in one cluster at 160 to 168 by 119 to
   126 um on eco-12's database, of the same cause.
 - Clock slew: `u_dma.stage2[116]` at 75.5 ps at TT on eco-12's database. The first ECO pass now
