@@ -424,3 +424,9 @@ iteration left 0, and the checker found only the stock route's one marker in the
 arguments follow the shape and marker costs of the router's own schedule as we read it in its
 published source; they are not tuned. This is the form that the clean-up call can take at full size,
 with the offset of the stops left out; it has not run there.
+
+Probe eco-p6 started the committed clean-up call (one iteration at a time) on eco-14's last round at
+full size: pin access took 3 minutes, the incremental sweep found 2,165 markers in 24 minutes, and the
+run was stopped at 20% of its first marker iteration, 4 minutes in, when the session's time ran out.
+The count had not yet begun to fall, and no ``DRT-1231`` had come; whether the marker iterations
+clear the markers at full size is not known.

@@ -41,3 +41,4 @@ Each run that decided something has a short record beside this table.
 | eco-p3 | commit 652fb86 (the ECO procedures on the stock ORFS gcd design, two threads) | probe: a held reroute of 106 of 441 nets left 7 corner-spacing markers for the router's checker where the router counted 0; a clean-up call with no net held found 4 and left the stock route's 1 (32 s) | | | | | | 7, then 1 checker marker | | | [eco_route.rst](eco_route.rst) |
 | eco-p4 | commit 09c3b26 (the clean-up call by hand on eco-14's last round) | probe: with -no_pin_access the router stopped at once (DRT-0218); as committed, 2,165 and 2,157 markers in iterations 0 and 1, then DRT-1231 on two other pins in iteration 2 (58 minutes, 34 GB) | | | | | | 2,157 router markers | | | [eco_route.rst](eco_route.rst) |
 | eco-p5 | commit 0e47e81 (the router's iterations one at a time on eco-p3's gcd database) | probe: one incremental sweep then marker iterations (`-single_step_dr`, `drt::step_dr`): 4 markers found, 0 left, the checker's 1 stock-route marker in the result (22 s) | | | | | | 1 checker marker | | | [eco_route.rst](eco_route.rst) |
+| eco-p6 | commit 5fe0229 (the committed clean-up call by hand on eco-14's last round) | stopped at 20% of the first marker iteration, when the session ended: the sweep found 2,165 markers in 24 minutes; no DRT-1231 by then | | | | | | 2,165 router markers | | | [eco_route.rst](eco_route.rst) |
