@@ -130,3 +130,10 @@ Not measured
 - A run in which a check fails. The exit status of the two-part make (a failure in the first part
   stops the second, and ``make ci`` fails) was tested on a small makefile of the same form, not on
   this one.
+
+CI service
+----------
+
+The CI service runs ``.ci/run`` (``make ci`` with the default ``CI_CORES=8``) on a clean checkout of each
+landing. On commit 7f96864 it passed in 915 s, under the 20-minute aim. That run is the service's own
+figure; it is not broken down by part, and we did not time ``make ci`` on that commit here.
