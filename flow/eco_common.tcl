@@ -185,6 +185,15 @@ proc split_clock_net {block net span} {
   return $sizes
 }
 
+proc dummy_load {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc split_slow_clock_nets {block limit span} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
@@ -195,11 +204,13 @@ proc split_slow_clock_nets {block limit span} {
     if {[clock_sink_slew $pin] <= $limit} continue
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} continue
-    # A net that also drives clock buffers is a trunk, not a leaf
+    # A net that also drives clock buffers is a trunk, not a leaf. The tree's dummy loads (clkload
+    # inverters whose output drives nothing) count as sinks: eco-15's worst leaf, 75.4 ps at the slow
+    # corner, carried one and was left alone.
     set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      if {![dict exists $sinks $iterm]} {
+      if {![dict exists $sinks $iterm] && ![dummy_load [$iterm getInst]]} {
         set leaf 0
         break
       }
