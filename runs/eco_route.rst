@@ -430,3 +430,90 @@ full size: pin access took 3 minutes, the incremental sweep found 2,165 markers 
 run was stopped at 20% of its first marker iteration, 4 minutes in, when the session's time ran out.
 The count had not yet begun to fall, and no ``DRT-1231`` had come; whether the marker iterations
 clear the markers at full size is not known.
+
+Eco-15 and eco-16: dummy loads on the slow clock leaves
+-------------------------------------------------------
+
+Eco-15 ran both passes as committed at 7f96864 on base-5's routed database. The first pass bisected 4
+leaf nets (6 new buffers), and after it the worst register clock pin still read 75.4 ps at SS, 26 pins
+over 60 ps::
+
+    [INFO FLW-0966] eco2-before: worst register clock pin slew 75.4 ps at u_transform.g_group[1].g_field[2].field_q[29]$_DFF_P_/CLK, 26 pins over 60 ps
+    [INFO FLW-0973] 1 clock leaf nets split for sinks over 60 ps at the slow corner
+
+The split procedure takes a net as a leaf only when every load is a register clock pin. The worst
+net, ``clknet_2_1__leaf_u_transform.g_group[1].g_field[2].gclk_field``, also carries the tree's dummy load
+``clkload118`` (an ``INVx6`` whose output drives nothing), so neither pass split it. Its BUFx12 driver
+stands at (134.7, 84.8) um with the dummy load beside it, two sinks near x = 135 um and eight at x = 98
+to 108 um, about 35 um away. The same held for ``clknet_1_0__leaf_u_predictor.g_top_row[18].gclk``
+(65.9 ps) and ``clknet_leaf_40_fab_clk`` (64.0 ps). At SS the flow reads about 10% above sign-off's
+TT, so 75.4 ps would fail sign-off's 60 ps. We stopped eco-15 in its second pass's rerouting call.
+
+The leaf test now counts a dummy load as a sink, and the split moves it with its group. Eco-16 (commit
+635a071) bisected 7 leaf nets in the first pass, those three included::
+
+    [INFO FLW-0972] clknet_2_1__leaf_u_transform.g_group\[1\].g_field\[2\].gclk_field split into 2 groups of sinks: 5, 5 kept
+    [INFO FLW-0973] 7 clock leaf nets split for sinks over 55 ps at the slow corner
+    [INFO FLW-0966] eco-after: worst register clock pin slew 65.9 ps at u_dma.stage2[116]$_SDFF_PN0_/CLK, 11 pins over 60 ps
+
+The second pass then halved one leaf that rerouting had slowed (``clknet_leaf_5_fab_clk_split2``), swapped
+54 cells to SLVT (SS setup +16.2 ps) and repaired hold (FF +8.0 ps), 179 cells new, resized or moved
+and 356 nets to route. Its rerouting call left no marker, and its clean-up call, with no net held and
+the router's iterations run one at a time, cleared every marker that the held calls had left against
+held wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clean-up step
+     - markers after it
+     - time
+   * - pin access
+     - (no pin without an access point)
+     - 2 min 20 s
+   * - incremental sweep, offset 0
+     - 2,177
+     - 16 min 13 s
+   * - marker step 1, offset 0
+     - 180
+     - 16 min 44 s
+   * - marker step 2, offset -1
+     - 14
+     - 2 min 27 s
+   * - marker step 3, offset -2
+     - 0
+     - 1 min 16 s
+
+Peak memory was 35.2 GB. The first marker step costs as much as the sweep, because nearly every worker
+holds a marker; the later ones visit only the few workers that still do. No ``DRT-1231`` came.
+
+.. list-table:: Eco-16, on the flow's extraction of each pass's routed database
+   :header-rows: 1
+
+   * - figure
+     - after the first pass
+     - after the second pass
+   * - SS setup WNS
+     - -4.0 ps (TNS -7.2 ps)
+     - +15.8 ps
+   * - SS hold WNS
+     - +7.7 ps
+     - +11.4 ps
+   * - FF hold WNS
+     - -6.1 ps (TNS -15.7 ps)
+     - +5.3 ps
+   * - slew and capacitance violations
+     - 7 and 0
+     - 0 and 0
+   * - worst register clock pin at SS
+     - 65.9 ps (``u_dma.stage2[116]``), 11 pins over 60 ps
+     - 65.2 ps (``u_ctx_bank0.u_macro/rclk``), 10 pins over 60 ps, all of them macro clock pins
+   * - router markers
+     - 0 (29 after the first call, 0 after round 1)
+     - 0 (0 after the call, 2,177 found and cleared by the clean-up call)
+   * - time
+     - 27 min
+     - 52 min, 39 of them in the clean-up call
+
+The pass's SS reads about 10% above sign-off's TT, so the macro clock pins at 63 to 65 ps stand near
+59 ps there.
