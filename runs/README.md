@@ -42,3 +42,5 @@ Each run that decided something has a short record beside this table.
 | eco-p4 | commit 09c3b26 (the clean-up call by hand on eco-14's last round) | probe: with -no_pin_access the router stopped at once (DRT-0218); as committed, 2,165 and 2,157 markers in iterations 0 and 1, then DRT-1231 on two other pins in iteration 2 (58 minutes, 34 GB) | | | | | | 2,157 router markers | | | [eco_route.rst](eco_route.rst) |
 | eco-p5 | commit 0e47e81 (the router's iterations one at a time on eco-p3's gcd database) | probe: one incremental sweep then marker iterations (`-single_step_dr`, `drt::step_dr`): 4 markers found, 0 left, the checker's 1 stock-route marker in the result (22 s) | | | | | | 1 checker marker | | | [eco_route.rst](eco_route.rst) |
 | eco-p6 | commit 5fe0229 (the committed clean-up call by hand on eco-14's last round) | stopped at 20% of the first marker iteration, when the session ended: the sweep found 2,165 markers in 24 minutes; no DRT-1231 by then | | | | | | 2,165 router markers | | | [eco_route.rst](eco_route.rst) |
+| eco-15 | commit 7f96864 (both ECO passes on base-5's routed database) | stopped in the second pass's rerouting call: the first pass bisected 4 leaf nets, and the worst leaf (75.4 ps at SS, 26 pins over 60 ps) was passed over because it also carried a dummy load of the tree | -4.6 (flow's extraction, after the first pass) | -8.5 | met | -6.3 at FF after the first pass | | 0 router markers after the first pass | 1,693 cells new, resized or moved in the first pass | | [eco_route.rst](eco_route.rst) |
+| eco-16 | commit 635a071 (both ECO passes on base-5's routed database) | routed database with no router marker in 79 minutes: 7 leaf nets bisected in the first pass, 54 cells to SLVT and hold repair in the second, whose clean-up call with no net held found 2,177 markers and cleared them in three steps (39 minutes, 35.2 GB) | +15.8 (flow's extraction) | 0 | met | +5.3 at FF, +11.4 at SS | | 0 router markers, 0 antenna violations | 1,701 cells new, resized or moved in the first pass, 179 in the second, 54 swapped | | [eco_route.rst](eco_route.rst) |
