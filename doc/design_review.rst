@@ -187,7 +187,9 @@ requirements. Each finding names the run that covers it.
        has 329 and the deck 93 corner-spacing and end-of-line markers beside wires held during the ECO,
        for which the second pass now ends with a clean-up router call with no net held (probe
        ``eco-p3``; ``eco-14`` found 2,163 router markers with it and stopped on ``DRT-1231``); run
-       ``base-5``: the router bounded at 20 iterations, 90 minutes. Open
+       ``base-5``: the router bounded at 20 iterations, 90 minutes; run ``eco-16``: the clean-up call,
+       one router iteration at a time, cleared 2,177 markers in three steps; ``signoff-6``: routing,
+       DRC and LVS pass
    * - F2
      - IR drop was never measured, and the grid had been made denser before any figure.
      - serious
@@ -195,9 +197,10 @@ requirements. Each finding names the run that covers it.
        probes on base-3's routed database (``runs/ir_drop.rst``) gave the first figures and showed the
        derivation wrong at the macros. Hot spot 1 is cleared at the final stage by straps of the other
        net beside every M7, M8 and M9 strap, clear of every M7 signal wire (``flow/mesh_top.tcl``):
-       VDD 3.39% before, 2.02% after on base-4's routed database.
-     - probes ``ir-probe-1`` to ``11``; ``signoff-3`` ``power`` and ``ir``; ``make ir-before`` and
-       ``make ir-maps``
+       VDD 3.39% before, 2.02% after on base-4's routed database, and the same on eco-16's final
+       database.
+     - probes ``ir-probe-1`` to ``11``; ``signoff-3`` and ``signoff-6`` ``power`` and ``ir``; ``make
+       ir-before`` and ``make ir-maps``
    * - F3
      - Setup -46.5 ps at SS on the 1,296-load fanout tree of ``u_transform.mode_8x8``.
      - serious
@@ -223,14 +226,17 @@ requirements. Each finding names the run that covers it.
        80.6 ps on 22 pins there, which the second ECO pass split in halves; ``signoff-5`` has 75.5 ps
        on one pin. The first pass now bisects slow leaf nets into groups of at most 30 um, where the
        routed hold repair of the second pass follows (``eco-14`` tried the bisection in the second pass:
-       the pin cleared, FF hold -13.9 ps on sibling leaves). Open.
-     - run ``base-4``, ``signoff-3``, ``signoff-4`` and ``signoff-5`` ``clocks``
+       the pin cleared, FF hold -13.9 ps on sibling leaves). A leaf that also carried one of the tree's
+       dummy loads was passed over (``eco-15``); the split now counts those as sinks, and ``eco-16``
+       bisected seven leaf nets: 54.9 ps at TT in ``signoff-6``, no pin over.
+     - run ``base-4``, ``signoff-3`` to ``signoff-6`` ``clocks``
    * - F6
      - No stage repaired the routed database: slew over 0.32 ns on up to 36 pins at FF and the last
        setup and hold misses stayed.
      - serious
      - An ECO stage on the routed database repairs slew, capacitance and timing and reroutes only
        the nets that it touched, with every other net held, one router session a call, in two
-       passes (``runs/eco_route.rst``).
-     - runs ``eco-9`` to ``eco-14``; ``signoff-4`` and ``signoff-5``: ``electrical`` and ``slack``
+       passes, and a clean-up router call with no net held at the end of the second
+       (``runs/eco_route.rst``).
+     - runs ``eco-9`` to ``eco-16``; ``signoff-4`` to ``signoff-6``: ``electrical`` and ``slack``
        pass in both modes at SS, TT and FF

@@ -137,10 +137,10 @@ block's drop and the top's drop share this limit.
    :header-rows: 1
    :widths: 45 55
 
-   * - figure at virus power (``signoff-4``, the ECO's database of eco-10)
+   * - figure at virus power (``signoff-6``, the final database of eco-16)
      - value
    * - block power
-     - 60.51 mW at TT (``signoff-3``: 60.46 mW, 47.92 mW of it in the macros)
+     - 60.59 mW at TT, 47.92 mW of it in the macros
    * - block drop on ``VDD``
      - 2.02% (14.1 mV), at ``u_ctx_bank0``
    * - block drop on ``VSS``
@@ -173,39 +173,39 @@ the command line to write the views of another run.
    * - routed database
      - ``galah_cabac.odb``
      - copy of the flow's ``6_final.odb``
-     - to be filled from the closing run
+     - eco-16
    * - layout
      - ``galah_cabac.gds``
      - copy of the flow's ``6_final.gds``
-     - to be filled from the closing run
+     - eco-16
    * - abstract
      - ``galah_cabac.lef``
      - ``write_abstract_lef``, supply ports on the M9 straps
-     - to be filled from the closing run
+     - eco-16
    * - timing model, slow
      - ``galah_cabac_slow.lib``
      - ``write_timing_model``, SS libraries only
-     - to be filled from the closing run
+     - eco-16
    * - timing model, fast
      - ``galah_cabac_fast.lib``
      - ``write_timing_model``, FF libraries only
-     - to be filled from the closing run
+     - eco-16
    * - netlist
      - ``galah_cabac.v``
      - ``write_verilog``, without taps, fillers and decaps
-     - to be filled from the closing run
+     - eco-16
    * - parasitics
      - ``galah_cabac.spef``
      - OpenRCX with the platform's rules
-     - to be filled from the closing run
+     - eco-16
    * - constraints, functional mode
      - ``galah_cabac_func.sdc``
      - the sign-off SDC of mode ``func``
-     - to be filled from the closing run
+     - eco-16
    * - constraints, shift mode
      - ``galah_cabac_shift.sdc``
      - the sign-off SDC of mode ``shift``
-     - to be filled from the closing run
+     - eco-16
 
 .. list-table:: Corners
    :header-rows: 1
@@ -242,14 +242,14 @@ Notes on the views:
   their port references and name the block's own register pins, so they are read on the block's
   netlist with its SPEF and with ``::clock_tree_built`` set to 1. They are not meant for the top.
 
-Views of eco-10
+Views of eco-16
 ~~~~~~~~~~~~~~~
 
-``make views`` ran on the final database of the ECO's run eco-10 (the database of
-``runs/signoff_4.rst``, which is not signed off: its wires lack the router's patches). It wrote all nine
-views and passed its own check: 684 signal ports on their edges (south 54, north 84, west 274, east
-272), 990 timing groups in each Liberty model, 92,819 nets in the SPEF. The table above is to be filled
-from the run that signs off.
+``make views`` ran on the final database of the ECO's run eco-16, the database that signoff-6 and
+signoff-7 signed (``runs/signoff_6.rst``). It wrote all nine views in 3 minutes and passed its own
+check: 684 signal ports on their edges (south 54, north 84, west 274, east 272), 990 timing groups in
+each Liberty model, 92,866 nets in the SPEF. The table above names that run. The views are built, not
+committed, and ``make views`` writes them again from the same database.
 
 Views of base-3
 ~~~~~~~~~~~~~~~

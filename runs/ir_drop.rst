@@ -172,3 +172,32 @@ the same drop as signoff-3: VDD 2.0193% (14.1 mV) and VSS 1.6281% (11.4 mV), bot
 with the virus at 60.51 mW. That database is not signed off (``runs/signoff_4.rst``), and ``make
 ir-before`` and ``make ir-maps`` were not run on it, so the committed maps are still those of base-4's
 route-stage database above.
+
+On the closing database
+-----------------------
+
+Signoff-6 ran the whole sign-off on the final database of eco-16, and ``make ir-before`` ran the power
+and ir checks on eco-16's routed database without the final stage's hot-spot straps, with the feed
+points of that database's own M9 straps. The virus drew 60.59 mW in both. The ECO's buffers, swaps and
+the moved coefficient buffer left the drop where it was on base-4's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - before (``make ir-before``)
+     - after (signoff-6)
+     - limit
+   * - VDD
+     - 3.39%, 23.7 mV at ``u_ctx_bank0``
+     - 2.02%, 14.1 mV at ``u_ctx_bank0``
+     - 2.4%
+   * - VSS
+     - 2.56%, 17.9 mV at ``u_ctx_bank0``
+     - 1.63%, 11.4 mV at ``u_ctx_bank0``
+     - 2.4%
+
+The committed maps (``runs/ir_before_*.png``, ``runs/ir_after_*.png``) are now those of this database.
+``flow/ir_map.py`` read a worst drop of 22.89 mV (VDD) and 16.79 mV (VSS) before, and 13.89 mV and
+11.21 mV after, from 229,926 nodes a rail. The map's worst node before lies 0.8 mV under sign-off's
+figure on VDD; we did not trace that difference.

@@ -90,3 +90,47 @@ virus draws 16% more there.
 On the ECO's database of eco-10, signoff-4's power check read the virus at 60.51 mW at TT (signoff-3:
 60.47 mW); the sustained run was not run again on that database, so the comparison above stays the one
 of base-4's route-stage database.
+
+On the closing database
+-----------------------
+
+Signoff-6 ran the whole sign-off on the final database of eco-16 (flow of commit 635a071), with the
+virus as its power workload, and ``make power-sustained`` ran the sustained stream through sign-off's
+power check on the same database. ``flow/power_compare.py`` read::
+
+    POWER virus 60.591 mW over 9499 ns (build/signoff/galah_cabac/report.json)
+    POWER sustained 58.855 mW over 14792 ns (build/signoff_power/sustained/report.json)
+    POWER PASS virus draws 1.029 times the sustained power
+
+.. list-table::
+   :header-rows: 1
+
+   * - mW at TT (signoff-6)
+     - virus
+     - sustained
+   * - total
+     - 60.59
+     - 58.86
+   * - macros (Liberty and the specification's analysis power)
+     - 47.92
+     - 47.92
+   * - switching
+     - 5.31
+     - 4.32
+   * - combinational cells
+     - 4.69
+     - 3.67
+   * - sequential cells
+     - 3.64
+     - 3.06
+   * - clock network
+     - 4.34
+     - 4.20
+   * - leakage
+     - 1.46
+     - 1.46
+
+The virus's activity is sign-off's simulation of the final netlist with the virus stream
+(``tests/cases``), counted over 1,334 to 10,833 ns. Sign-off writes it as ``activity/activity.tcl``
+in its run folder, and ``make activity`` runs the power check alone to write it. The busy shares above are from the RTL bench; the netlist runs of both
+streams passed in sign-off's gate-level simulation.
