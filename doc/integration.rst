@@ -8,8 +8,8 @@ two copies, one per playback channel. Ports, packets and reset behaviour are spe
 *Galah-CABAC interface*, and the floorplan, grid and budgets in *Galah-CABAC specification*. These notes
 give what a chip team needs to place, supply, time and test the block.
 
-The block is not signed off yet. The views are written from the flow's final database of the run in
-hand, and the README lists every open miss with its figure.
+The block is signed off on the final database of the ECO's run eco-16 (``SIGNOFF PASS`` in run
+signoff-7, ``runs/signoff_6.rst``), and the views below are written from that database.
 
 Pins
 ----
@@ -109,8 +109,8 @@ Supply and bumps
 ----------------
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no pins of its own on the die edge. The grid ends
-in M8 and M9 straps 1.6 um wide, and the abstract gives each M9 strap as a port of its net (22 for
-``VDD`` and 23 for ``VSS`` in ``base-3``). The top must not route over the block, so the block is fed
+in M8 and M9 straps 1.6 um wide, and the abstract gives the M9 straps as the shapes of one port for
+each net (45 for ``VDD`` and 46 for ``VSS`` in eco-16, with the final stage's straps). The top must not route over the block, so the block is fed
 only from the bumps above it.
 
 The bumps stand at a 50 um pitch in both directions, centred at (25 + 50 *i*, 25 + 50 *j*) um from the
@@ -148,11 +148,9 @@ block's drop and the top's drop share this limit.
    * - share left to the top
      - 0.38% on ``VDD`` and 0.77% on ``VSS``
 
-These figures come from the ECO's routed database of eco-10 (``runs/signoff_4.rst``), which is not
-signed off; signoff-3 read the same drop on base-4's database before the ECO, whose hold buffers,
-threshold swaps and moved macro change neither the grid nor the bumps. The drop
-includes the straps that the final stage adds over the whole core above M6 (hot spot 1 in
-``runs/ir_drop.rst``), so the top sees M8 and M9 straps of each net every 5.4 um.
+These figures come from the final database of eco-16, which signoff-7 signed off with the same
+figures as signoff-6. The drop includes the straps that the final stage adds over the whole core above
+M6 (hot spot 1 in ``runs/ir_drop.rst``), so the top sees M8 and M9 straps of each net every 5.4 um.
 
 Timing views
 ------------
@@ -289,7 +287,7 @@ phase at 100 MHz, and the reset pins drive the reset nets directly. Every macro'
 low in this mode.
 
 - There are 16 chains, from ``scan_in[k]`` on the south edge to ``scan_out[k]`` on the north edge. Their
-  lengths differ by one flop at most (852 to 853 in ``base-3``), and the stitching writes them to
+  lengths differ by one flop at most (846 to 847 in eco-16), and the stitching writes them to
   ``scan_chains.rpt`` of each run.
 - The scan flops (``SDFHx1``) have only an inverted output, so a chain of an odd number of flops returns
   its pattern inverted.
@@ -321,9 +319,10 @@ pin to the first stage and from the last stage to the east pin after 30 ps of un
 Known limits
 ------------
 
-- The block is not signed off. The routed database of ``base-3`` still holds router markers and misses
-  setup and hold, and the README lists each miss with its figure.
-- The IR drop and power figures are open (see Supply and bumps).
+- Hold at FF has 5.2 ps of margin inside the block, on a scan path of the DMA pipeline.
+- The IR figures count the specification's macro analysis powers on top of the macros' Liberty power
+  (see IR budget), which is the more demanding reading.
+- The release is not named until ``make signoff`` repeats the result from a clean checkout.
 - The macros are the kit's ``fakeram`` and ``fakeregfile`` models. They have typical-corner Liberty only and
   no layout, so the GDS holds them as empty cells and is not a complete layout. Timing through them
   rests on the typical views.

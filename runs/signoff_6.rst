@@ -76,3 +76,24 @@ through all 16 chains (``SCAN PASS 16 chains of 846 to 847 flops, 13551 scan flo
 inputs of ``make check-faults``. ``make ir-before`` read VDD 3.39% and VSS 2.56% without the final
 stage's straps (``runs/ir_drop.rst``), and the virus drew 1.029 times the sustained run's power
 (``runs/virus_tuning.rst``).
+
+Signoff-7
+---------
+
+With the four rows gone from ``signoff/pending`` (commit a4a4ead), ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_CORES=10`` ran the whole sign-off on the same database, then the
+project's checks one after another. Sign-off took 20 minutes and ended::
+
+    SIGNOFF PASS galah_cabac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures, written to ``runs/signoff.csv``, equal signoff-6's: ``setup_slack_ns=0.015823``,
+``hold_slack_ns=0.005247``, ``power_mw=60.5909``, ``synth_cells=84474``, ``die_area_um2=40977.8``,
+``bench_cycles_per_mb=370``, ``wire_length_um=625091``. The items of every check read as in the tables
+above. Not applicable: ``antenna`` (the kit has no antenna rules), ``levels`` (no hardened block),
+``frozen``, ``rebuilt`` and ``faults`` (nothing listed), and ``record``, which writes the figures
+without comparing them.
+
+What the run does not cover: the deck ran on 85 of the die's 425 windows (sign-off's choice; ``--seed``
+draws others); the macros are black boxes taken as their LEF pins in DRC and LVS, and their timing and
+power rest on typical-only views, so paths and power through them are estimates; 12 of 42,494 compare
+points of the RTL comparison rest on random simulation.
