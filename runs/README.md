@@ -44,3 +44,5 @@ Each run that decided something has a short record beside this table.
 | eco-p6 | commit 5fe0229 (the committed clean-up call by hand on eco-14's last round) | stopped at 20% of the first marker iteration, when the session ended: the sweep found 2,165 markers in 24 minutes; no DRT-1231 by then | | | | | | 2,165 router markers | | | [eco_route.rst](eco_route.rst) |
 | eco-15 | commit 7f96864 (both ECO passes on base-5's routed database) | stopped in the second pass's rerouting call: the first pass bisected 4 leaf nets, and the worst leaf (75.4 ps at SS, 26 pins over 60 ps) was passed over because it also carried a dummy load of the tree | -4.6 (flow's extraction, after the first pass) | -8.5 | met | -6.3 at FF after the first pass | | 0 router markers after the first pass | 1,693 cells new, resized or moved in the first pass | | [eco_route.rst](eco_route.rst) |
 | eco-16 | commit 635a071 (both ECO passes on base-5's routed database) | routed database with no router marker in 79 minutes: 7 leaf nets bisected in the first pass, 54 cells to SLVT and hold repair in the second, whose clean-up call with no net held found 2,177 markers and cleared them in three steps (39 minutes, 35.2 GB) | +15.8 (flow's extraction) | 0 | met | +5.3 at FF, +11.4 at SS | | 0 router markers, 0 antenna violations | 1,701 cells new, resized or moved in the first pass, 179 in the second, 54 swapped | | [eco_route.rst](eco_route.rst) |
+| signoff-6 | commit 635a071 (flow; eco-16's final database by `make final`) | whole sign-off with `--record`: SIGNOFF FAIL, 25 checks pass; routing, drc, clocks and record failed only because nothing failed under their pending rows any more; the row written to runs/signoff.csv was deleted | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | | [signoff_6.rst](signoff_6.rst) |
+| signoff-7 | commit a4a4ead (the same database, pending rows removed) | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, 28 checks pass, 5 not applicable; IR VDD 2.02%, VSS 1.63%; 60.59 mW; record row in runs/signoff.csv | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | | [signoff_6.rst](signoff_6.rst) |
