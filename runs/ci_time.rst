@@ -137,3 +137,7 @@ CI service
 The CI service runs ``.ci/run`` (``make ci`` with the default ``CI_CORES=8``) on a clean checkout of each
 landing. On commit 7f96864 it passed in 915 s, under the 20-minute aim. That run is the service's own
 figure; it is not broken down by part, and we did not time ``make ci`` on that commit here.
+
+We also ran ``.ci/run`` on a fresh clone of commit 68055f5 here, with an empty ``HOME``, while the
+last 12 minutes of a ``make signoff`` run (sign-off's power and ir checks on four and three threads,
+then the own checks) shared the machine. It passed in 634 s.

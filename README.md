@@ -44,7 +44,7 @@ on this commit, so the release is not named yet (see What is open).
 | SLVT share | at most 28% of cells | 4.8% of 92,207 cells | `make signoff` on eco-16's database |
 | bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-7` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-7` |
-| CI run time | about 20 minutes | 915 s on the CI service for commit 7f96864 | `runs/ci_time.rst` |
+| CI run time | about 20 minutes | 915 s on the CI service for commit 7f96864; 634 s for a fresh clone of commit 68055f5 here | `runs/ci_time.rst` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
 stage, slack, overflow, DRC count and area.
@@ -106,7 +106,7 @@ Verilog, KLayout and Python 3.11.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench checks, mutants and coverage beside synthesis and the floorplan, then placement, the early sign-off run and the floorplan check (27 minutes on four threads, over the 20-minute aim) |
+| `make ci` | the test command: lock, design and bench checks, mutants and coverage beside synthesis and the floorplan, then placement, the early sign-off run and the floorplan check (11 to 15 minutes on eight threads) |
 | `make check-faults` | each own check on its bad input, passing only when each fails for the planted reason |
 | `make place` | synthesis, floorplan and placement into `build/` |
 | `make final` | every stage to the final database and GDS, the ECO stage included |
