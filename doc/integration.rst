@@ -8,8 +8,11 @@ two copies, one per playback channel. Ports, packets and reset behaviour are spe
 *Galah-CABAC interface*, and the floorplan, grid and budgets in *Galah-CABAC specification*. These notes
 give what a chip team needs to place, supply, time and test the block.
 
-The block is signed off on the final database of the ECO's run eco-16 (``SIGNOFF PASS`` in run
-signoff-7, ``runs/signoff_6.rst``), and the views below are written from that database.
+These notes describe release 1.0 (commit 97a647b). A clean checkout of that commit built the final
+database with ``make signoff``, which gave ``SIGNOFF PASS`` (run signoff-8), and sign-off with the
+release bars passed on it too (run signoff-9, ``runs/release_1_0.rst``). That database is the one that
+the ECO's run eco-16 had written and signoff-7 had signed, bit for bit, and the views below are written
+from it.
 
 Pins
 ----
@@ -137,7 +140,7 @@ block's drop and the top's drop share this limit.
    :header-rows: 1
    :widths: 45 55
 
-   * - figure at virus power (``signoff-6``, the final database of eco-16)
+   * - figure at virus power (``signoff-8``, release 1.0)
      - value
    * - block power
      - 60.59 mW at TT, 47.92 mW of it in the macros
@@ -148,8 +151,8 @@ block's drop and the top's drop share this limit.
    * - share left to the top
      - 0.38% on ``VDD`` and 0.77% on ``VSS``
 
-These figures come from the final database of eco-16, which signoff-7 signed off with the same
-figures as signoff-6. The drop includes the straps that the final stage adds over the whole core above
+Signoff-6, signoff-7 and signoff-8 read these figures on the same database (eco-16's, which the
+clean checkout of release 1.0 built again). The drop includes the straps that the final stage adds over the whole core above
 M6 (hot spot 1 in ``runs/ir_drop.rst``), so the top sees M8 and M9 straps of each net every 5.4 um.
 
 Timing views
@@ -240,14 +243,17 @@ Notes on the views:
   their port references and name the block's own register pins, so they are read on the block's
   netlist with its SPEF and with ``::clock_tree_built`` set to 1. They are not meant for the top.
 
-Views of eco-16
-~~~~~~~~~~~~~~~
+Views of release 1.0
+~~~~~~~~~~~~~~~~~~~~
 
-``make views`` ran on the final database of the ECO's run eco-16, the database that signoff-6 and
-signoff-7 signed (``runs/signoff_6.rst``). It wrote all nine views in 3 minutes and passed its own
-check: 684 signal ports on their edges (south 54, north 84, west 274, east 272), 990 timing groups in
-each Liberty model, 92,866 nets in the SPEF. The table above names that run. The views are built, not
-committed, and ``make views`` writes them again from the same database.
+``make views`` ran in the clean checkout of release 1.0 after signoff-8, on its final database
+(``runs/release_1_0.rst``). It wrote all nine views in 2 minutes and passed its own check: 684 signal
+ports on their edges (south 54, north 84, west 274, east 272), 990 timing groups in each Liberty model,
+92,866 nets in the SPEF. Each view equals the one written before from eco-16's final database in this
+project's long-standing build folder: the same sha1 for the database, netlist, abstract, Liberty
+models and SDC files, and for the SPEF and GDS once their dates are left out. The table above names
+eco-16, the run that first made that database. The views are built, not committed, and ``make views``
+writes them again from the same database.
 
 Views of base-3
 ~~~~~~~~~~~~~~~
@@ -322,7 +328,6 @@ Known limits
 - Hold at FF has 5.2 ps of margin inside the block, on a scan path of the DMA pipeline.
 - The IR figures count the specification's macro analysis powers on top of the macros' Liberty power
   (see IR budget), which is the more demanding reading.
-- The release is not named until ``make signoff`` repeats the result from a clean checkout.
 - The macros are the kit's ``fakeram`` and ``fakeregfile`` models. They have typical-corner Liberty only and
   no layout, so the GDS holds them as empty cells and is not a complete layout. Timing through them
   rests on the typical views.

@@ -7,43 +7,45 @@ valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GH
 
 ![routed layout of the final database (eco-16)](runs/layout_route.png)
 
-The design is signed off. `make signoff SIGNOFF_FLAGS=--record` on commit a4a4ead gave `SIGNOFF PASS`
-for `galah_cabac` (run `signoff-7`, 28 checks passed, 5 not applicable) on the final database of the
-ECO's run `eco-16`, and every project check of the target passed on the same database: the scan
-shift through all 16 chains, the four-state runs on the RTL and the final netlist, the SLVT share,
-the floorplan and scan check, the IR maps, the IR check before the final stage's straps, the power
-comparison with the sustained run and the bad inputs of the own checks (`runs/signoff_6.rst`). IR drop
-and timing close on that one database, and memory BIST passes in simulation of its netlist.
+This is release 1.0, commit 97a647b. From a clean checkout of that commit, with an empty build folder,
+`make signoff SIGNOFF_FLAGS=--record` built every stage to the final GDS in 2 h 46 min and gave
+`SIGNOFF PASS` for `galah_cabac` (run `signoff-8`: 28 checks passed, 6 not applicable), and every
+project check of the target passed on the same database: the scan shift through all 16 chains, the
+four-state runs on the RTL and the final netlist, the SLVT share, the floorplan and scan check, the IR
+maps, the IR check before the final stage's straps, the power comparison with the sustained run and the
+bad inputs of the own checks. `signoff run --release` on that database, with the release bars (nothing
+may be open), gave `SIGNOFF PASS` as well (run `signoff-9`). IR drop and timing close on that one
+database, and memory BIST passes in simulation of its netlist. `make views` wrote every hand-off view
+from it.
 
-That run used this checkout's build folder, whose stages are redone only when their inputs' content
-changes; they came from run `base-5` (an empty build folder, 2 h 20 min to the routed database) and
-`eco-16` (the ECO's two passes, 79 minutes). A `make signoff` from a clean checkout has not been run
-on this commit, so the release is not named yet (see What is open).
+The clean checkout repeated the database that had been signed off before in a build folder of long
+standing (ECO run `eco-16`, sign-off run `signoff-7`) bit for bit: every stage's database has the same
+sha1, and sign-off's figures are the same to the last digit (`runs/release_1_0.rst`).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 370 | `signoff-7` (bench `+test=sustained`) |
-| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 92,207 in the final database | `signoff-7`, own SLVT check |
-| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-7` |
-| starting utilization | 52% | 51.97% | `base-4`, `base-5` |
-| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +15.8 ps at SS (func) | `signoff-7` |
-| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +5.2 ps at FF, +10.7 ps at SS; output hold +27.6 ps at FF | `signoff-7` |
-| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes; port skew 15.6 ps (50 ps allowed) | `signoff-7` |
-| clock slew at TT | at most 60 ps | 54.9 ps, 0 of 13,556 register clock pins over | `signoff-7` |
-| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.314 ns at SS | `signoff-7` |
-| router markers | 0 | 0 after the ECO's clean-up call (2,177 found and cleared) | `eco-16` |
-| sign-off routing, DRC, LVS | pass | routing 0 violations, 0 shorts, 0 opens; DRC no marker in a judged rule (85 of 425 windows); LVS pass | `signoff-7` |
-| static IR drop at virus power | 2.4% per rail | VDD 2.02% (14.1 mV), VSS 1.63% (11.4 mV); before the hot-spot straps 3.39% and 2.56% | `signoff-7`; before: `make ir-before` |
-| power at the virus | virus above the sustained run | 60.59 mW against 58.86 mW (1.029 times), 47.92 mW of each in the macros | `signoff-7`, `make power-sustained` |
-| RTL against the final netlist | pass | pass; 12 of 42,494 compare points by 20,000 random cycles, not proved | `signoff-7` |
-| memory BIST on the final netlist | passes | passes (`final/test=bist`) | `signoff-7` gatesim |
-| scan chains | 16, lengths within one flop, shift through each | 16 of 846 to 847 flops, 13,551 scan flops, each shifted in simulation of the final netlist | `make signoff` on eco-16's database |
-| four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` on eco-16's database |
-| SLVT share | at most 28% of cells | 4.8% of 92,207 cells | `make signoff` on eco-16's database |
-| bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-7` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-7` |
+| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 370 | `signoff-8` (bench `+test=sustained`) |
+| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 92,207 in the final database | `signoff-8`, own SLVT check |
+| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-8` |
+| starting utilization | 52% | 52.01% on the floorplan database, with scan flops, taps and macros | `signoff-8` (floorplan script and floorplan check) |
+| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +15.8 ps at SS (func) | `signoff-8` |
+| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +5.2 ps at FF, +10.7 ps at SS; output hold +27.6 ps at FF | `signoff-8` |
+| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes; port skew 15.6 ps (50 ps allowed) | `signoff-8` |
+| clock slew at TT | at most 60 ps | 54.9 ps, 0 of 13,556 register clock pins over | `signoff-8` |
+| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.314 ns at SS | `signoff-8` |
+| router markers | 0 | 0 after the ECO's clean-up call (2,177 found and cleared) | the ECO stage of the clean checkout, as in `eco-16` |
+| sign-off routing, DRC, LVS | pass | routing 0 violations, 0 shorts, 0 opens; DRC no marker in a judged rule (85 of 425 windows); LVS pass | `signoff-8` |
+| static IR drop at virus power | 2.4% per rail | VDD 2.02% (14.1 mV), VSS 1.63% (11.4 mV); before the hot-spot straps 3.39% and 2.56% | `signoff-8`; before: `make ir-before` in `signoff-8` |
+| power at the virus | virus above the sustained run | 60.59 mW against 58.86 mW (1.029 times), 47.92 mW of each in the macros | `signoff-8`, `make power-sustained` in `signoff-8` |
+| RTL against the final netlist | pass | pass; 12 of 42,494 compare points by 20,000 random cycles, not proved | `signoff-8` |
+| memory BIST on the final netlist | passes | passes (`final/test=bist`) | `signoff-8` gatesim |
+| scan chains | 16, lengths within one flop, shift through each | 16 of 846 to 847 flops, 13,551 scan flops, each shifted in simulation of the final netlist | `make signoff` in `signoff-8` |
+| four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` in `signoff-8` |
+| SLVT share | at most 28% of cells | 4.8% of 92,207 cells | `make signoff` in `signoff-8` |
+| bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-8` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-8` |
 | CI run time | about 20 minutes | 915 s on the CI service for commit 7f96864; 634 s for a fresh clone of commit 68055f5 here | `runs/ci_time.rst` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
@@ -51,10 +53,6 @@ stage, slack, overflow, DRC count and area.
 
 ## What is open
 
-- Release 1.0: the release is named from one `make signoff` in a clean checkout, which rebuilds every
-  stage (about 2 h 20 min to the routed database, 79 minutes of ECO and 40 minutes of sign-off and
-  checks on this machine). It has not run on this commit. The signed-off figures above come from the
-  same command in this checkout, with the stages built earlier from the same committed inputs.
 - IR drop: sign-off adds the specification's macro analysis powers (20.8 mW) to the macros' Liberty
   power (27.1 mW), so the macros draw 47.9 mW of the virus's 60.6 mW in the analysis, while the
   specification gives the analysis powers alone for IR. The locked limits hand those powers to
@@ -63,7 +61,10 @@ stage, slack, overflow, DRC count and area.
   over the core, which was wrong at the context banks; the final stage's straps above M6 clear it with
   16% to spare (`runs/ir_drop.rst`).
 - Hold at FF has 5.2 ps of margin (`u_dma.stage1[127]` to `u_dma.stage1[131]`, a scan path), and the
-  flow read 5.3 ps on the same database. A top that times the block flat may read less.
+  flow read 5.3 ps on the same database. A top that times the block flat may read less: flat timing of
+  ASAP7 blocks has read hold 4 to 6 ps worse than the block alone, which would use up this margin.
+- Release 1.0 repeats one machine's result at the Makefile's thread counts; the same commit on another
+  machine or at other thread counts has not been run.
 
 ## Known limits and weaknesses
 
@@ -116,7 +117,7 @@ Verilog, KLayout and Python 3.11.
 | `make ir-maps`, `make ir-before` | the IR maps of the last sign-off run, and sign-off's power and IR checks with their maps on the ECO's database before the final stage's hot-spot straps |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | the unit benches of each RTL unit |
-| `make signoff` | every stage to GDS, the whole sign-off run, the IR maps, the power comparison and the project's own checks with their bad inputs (from an empty build folder 2 h 20 min to the routed database in `base-5`, then the ECO's two passes and the sign-off run; not in CI); `SIGNOFF_FLAGS=--record` writes the record row |
+| `make signoff` | every stage to GDS, the whole sign-off run, the IR maps, the power comparison and the project's own checks with their bad inputs (from an empty build folder 2 h 46 min to the final GDS and 41 minutes of sign-off and checks in `signoff-8`; not in CI); `SIGNOFF_FLAGS=--record` writes the record row |
 
 `build/` holds everything that is built; it may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.

@@ -45,4 +45,6 @@ Each run that decided something has a short record beside this table.
 | eco-15 | commit 7f96864 (both ECO passes on base-5's routed database) | stopped in the second pass's rerouting call: the first pass bisected 4 leaf nets, and the worst leaf (75.4 ps at SS, 26 pins over 60 ps) was passed over because it also carried a dummy load of the tree | -4.6 (flow's extraction, after the first pass) | -8.5 | met | -6.3 at FF after the first pass | | 0 router markers after the first pass | 1,693 cells new, resized or moved in the first pass | | [eco_route.rst](eco_route.rst) |
 | eco-16 | commit 635a071 (both ECO passes on base-5's routed database) | routed database with no router marker in 79 minutes: 7 leaf nets bisected in the first pass, 54 cells to SLVT and hold repair in the second, whose clean-up call with no net held found 2,177 markers and cleared them in three steps (39 minutes, 35.2 GB) | +15.8 (flow's extraction) | 0 | met | +5.3 at FF, +11.4 at SS | | 0 router markers, 0 antenna violations | 1,701 cells new, resized or moved in the first pass, 179 in the second, 54 swapped | | [eco_route.rst](eco_route.rst) |
 | signoff-6 | commit 635a071 (flow; eco-16's final database by `make final`) | whole sign-off with `--record`: SIGNOFF FAIL, 25 checks pass; routing, drc, clocks and record failed only because nothing failed under their pending rows any more; the row written to runs/signoff.csv was deleted | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | | [signoff_6.rst](signoff_6.rst) |
-| signoff-7 | commit a4a4ead (the same database, pending rows removed) | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, 28 checks pass, 5 not applicable; IR VDD 2.02%, VSS 1.63%; 60.59 mW; record row in runs/signoff.csv | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | | [signoff_6.rst](signoff_6.rst) |
+| signoff-7 | commit a4a4ead (the same database, pending rows removed) | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record); IR VDD 2.02%, VSS 1.63%; 60.59 mW; record row in runs/signoff.csv | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | | [signoff_6.rst](signoff_6.rst) |
+| signoff-8 | commit 97a647b, a clean checkout with an empty build folder (release 1.0) | `make signoff SIGNOFF_FLAGS=--record`: every stage in 2 h 46 min to the final GDS, each stage's database equal to base-5's and eco-16's by sha1 (the GDS apart from its dates); SIGNOFF PASS, 28 checks pass, 6 not applicable, lock compared; every project check passed; figures equal signoff-7's | +15.8 | 0 | met | +5.2 at FF | 0 | 0 router markers (2,177 cleared in the ECO's clean-up call), 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | 52.01% at the floorplan | [release_1_0.rst](release_1_0.rst) |
+| signoff-9 | commit 97a647b, the same database | `signoff run --release`: SIGNOFF PASS, 29 checks pass, 5 not applicable; record compared, 20 of 20 items equal; `make views` beside it wrote all nine views | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 92,207 final | | [release_1_0.rst](release_1_0.rst) |
