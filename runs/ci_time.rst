@@ -141,3 +141,7 @@ figure; it is not broken down by part, and we did not time ``make ci`` on that c
 We also ran ``.ci/run`` on a fresh clone of commit 68055f5 here, with an empty ``HOME``, while the
 last 12 minutes of a ``make signoff`` run (sign-off's power and ir checks on four and three threads,
 then the own checks) shared the machine. It passed in 634 s.
+
+On commit 994107f (release 1.0's README), ``.ci/run`` on a fresh clone here, with an empty ``HOME`` and
+no other flow on the machine, passed in 640 s. The CI service passed the landing of commit 97a647b in
+694 s.

@@ -46,7 +46,7 @@ sha1, and sign-off's figures are the same to the last digit (`runs/release_1_0.r
 | SLVT share | at most 28% of cells | 4.8% of 92,207 cells | `make signoff` in `signoff-8` |
 | bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-8` |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-8` |
-| CI run time | about 20 minutes | 915 s on the CI service for commit 7f96864; 634 s for a fresh clone of commit 68055f5 here | `runs/ci_time.rst` |
+| CI run time | about 20 minutes | 694 s on the CI service for commit 97a647b; 640 s for a fresh clone of commit 994107f here | `runs/ci_time.rst` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
 stage, slack, overflow, DRC count and area.
