@@ -20,7 +20,8 @@ from it.
 
 The clean checkout repeated the database that had been signed off before in a build folder of long
 standing (ECO run `eco-16`, sign-off run `signoff-7`) bit for bit: every stage's database has the same
-sha1, and sign-off's figures are the same to the last digit (`runs/release_1_0.rst`).
+sha1, and sign-off's figures are the same to the last digit (`runs/release_1_0.rst`). The commits
+after 97a647b change only documents and records, and add `flow/gds_digest.py`, which no stage runs.
 
 ## Targets and results
 
