@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cabac import make_context_table  # noqa: E402
+from cabac import ArithmeticDecoder, make_context_table  # noqa: E402
 from encoder import SliceEncoder, encode_slice  # noqa: E402
 from generator import Profile, SyntaxGenerator, block_neighbours, legal_modes, levels_conform  # noqa: E402
 from packets import (  # noqa: E402
@@ -356,34 +356,73 @@ def case_errors():
     starved = case.slice(mbs, 0, 16, data=cut, expect_error=1)
     require(parse_slice(starved, 0, 4, 2, 2, 16, 0, 0, 1, TABLE, 10, 10).reason == "payload ran out",
             "errors: PCM slice must run out of payload")
+    case.status()
+
+    # the same slice cut at the end of its samples, and one byte later inside the 9 restart bits
+    samples_end = finder.pcm_ends[0]
+    require(samples_end > finder.pcm_bytes[0] and finder.restart_bits == 9, "errors: PCM sample bytes")
+    for extra in (0, 1):
+        starved = case.slice(mbs, 0, 16, data=data[:samples_end + extra], expect_error=1)
+        require(parse_slice(starved, 0, 4, 2, 2, 16, 0, 0, 1, TABLE, 10, 10).reason == "payload ran out",
+                "errors: PCM slice cut %d bytes after its samples must run out of payload" % extra)
+        case.status()
+    case.info["pcm_sample_bytes"] = samples_end - finder.pcm_bytes[0]
+
     case.slice(generator_10.slice_mbs(0, 4, 18, kinds=["8x8", "pcm", "4x4", "16x16"]), 0, 18)
     case.status()
     model = case.run()
 
     words = status_words(case)
+    require(len(words) == 7, "errors: status count %d" % len(words))
     require(error_bits(words[0]) == {ERROR_HEADER, ERROR_PAYLOAD, ERROR_DECODE}, "errors: first status %x" % words[0])
     require(words[0] >> 48 == 4 - short_stop, "errors: first concealment count")
     require(error_bits(words[1]) == {ERROR_DECODE}, "errors: second status %x" % words[1])
     require(error_bits(words[2]) == {ERROR_SATURATE, ERROR_CONFIG, ERROR_DECODE, ERROR_HEADER, ERROR_PAYLOAD},
             "errors: third status %x" % words[2])
-    require(error_bits(words[3]) == {ERROR_DECODE} and words[3] >> 48 == 3, "errors: PCM status %x" % words[3])
-    require(model.pictures == 9, "errors: pictures %d" % model.pictures)
+    for index, name in ((3, "inside the samples"), (4, "after the samples"), (5, "one byte after the samples")):
+        require(error_bits(words[index]) == {ERROR_DECODE} and words[index] >> 48 == 3,
+                "errors: status of the PCM slice cut %s %x" % (name, words[index]))
+    require(error_bits(words[6]) == set() and words[6] >> 48 == 0, "errors: last status %x" % words[6])
+    require(model.pictures == 11, "errors: pictures %d" % model.pictures)
     saturated = [address for picture, address in model.nonconforming]
     require(saturated == [0], "errors: ranges %s" % model.nonconforming)
     case.info["concealed_in_last_status"] = words[-1] >> 48
     return case
 
 
+class RestartLog(ArithmeticDecoder):
+    """The engine with the reader positions before and after each of its initializations."""
+
+    def __init__(self, reader):
+        super().__init__(reader)
+        self.restarts = []
+
+    def start(self):
+        before = self.reader.position
+        super().start()
+        self.restarts.append((before, self.reader.position))
+
+
 class PcmStartParser(SliceParser):
-    """Records the byte at which the samples of each I_PCM MB begin."""
+    """Records the bytes at which the samples of each I_PCM MB begin and end.
+
+    The samples end where the engine restarts after them, and restart_bits is what that restart reads.
+    """
 
     def __init__(self, *arguments):
         super().__init__(*arguments)
+        self.engine = RestartLog(self.reader)
         self.pcm_bytes = []
+        self.pcm_ends = []
+        self.restart_bits = None
 
     def _pcm(self, mb):
         self.pcm_bytes.append((self.reader.position + 7) // 8)
         super()._pcm(mb)
+        before, after = self.engine.restarts[-1]
+        require(before % 8 == 0, "I_PCM samples end inside a byte")
+        self.pcm_ends.append(before // 8)
+        self.restart_bits = after - before
 
 
 # BIST
