@@ -148,3 +148,29 @@ black boxes taken as their LEF pins in DRC and LVS, and their timing and power r
 views; 12 of 42,494 compare points of the RTL comparison rest on random simulation. The release
 repeats one machine's result: the same commit on another machine, or at other thread counts, was not
 run.
+
+After the release
+-----------------
+
+Commit 492f7b2 adds two slice packets to the bench's ``errors`` case. Each holds the same 10-bit
+I_PCM slice as the one cut inside the samples, cut at the last sample byte and one byte later, inside
+the 9 bits with which the engine restarts. Each is followed by a status request, which reports bit 19
+and three concealed MBs, as the model expects. The RTL matched the model on both at the first run,
+and the errors run grew from 0.65 to 0.74 seconds.
+
+Signoff-10 is ``make signoff SIGNOFF_FLAGS=--record`` on that commit in the long-standing build
+folder. No stage was rebuilt, since the design and flow inputs were unchanged, so it judged the
+release database. It ended::
+
+    SIGNOFF PASS galah_cabac: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and "make signoff: every part passed". The 18 recorded figures equal signoff-8's, so
+``runs/signoff.csv`` did not change. Bench, gate simulation, coverage (98.6% of lines, 98.0% of
+branches) and mutants (30 of 30, 19 of 20 in control logic, the survivor ``want_cached`` in
+``context_store`` as before) read as in signoff-8 with the longer errors run.
+
+Signoff-11 ran ``signoff run --release`` on the same commit and database (22 minutes) and ended::
+
+    SIGNOFF PASS galah_cabac: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with its ``record`` check comparing 20 of 20 items equal to ``runs/signoff.csv``.

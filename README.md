@@ -21,7 +21,12 @@ from it.
 The clean checkout repeated the database that had been signed off before in a build folder of long
 standing (ECO run `eco-16`, sign-off run `signoff-7`) bit for bit: every stage's database has the same
 sha1, and sign-off's figures are the same to the last digit (`runs/release_1_0.rst`). The commits
-after 97a647b change only documents and records, and add `flow/gds_digest.py`, which no stage runs.
+after 97a647b change only documents, records and the bench's `errors` case, and add
+`flow/gds_digest.py`, which no stage runs. Commit 492f7b2 adds two I_PCM slice packets to the
+`errors` case, cut at the end of the MB's samples and one byte later. The design, the flow and the
+database are unchanged, and `make signoff` on that commit in the long-standing build folder gave
+`SIGNOFF PASS` with the same figures, every project check passing (run `signoff-10`), and
+`signoff run --release` on it passed as well (run `signoff-11`).
 
 ## Targets and results
 
@@ -45,8 +50,8 @@ after 97a647b change only documents and records, and add `flow/gds_digest.py`, w
 | scan chains | 16, lengths within one flop, shift through each | 16 of 846 to 847 flops, 13,551 scan flops, each shifted in simulation of the final netlist | `make signoff` in `signoff-8` |
 | four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` in `signoff-8` |
 | SLVT share | at most 28% of cells | 4.8% of 92,207 cells | `make signoff` in `signoff-8` |
-| bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-8` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-8` |
+| bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-8`; the same with the added slices in `signoff-10` |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-8`; the same in `signoff-10` |
 | CI run time | about 20 minutes | 694 s on the CI service for commit 97a647b; 640 s for a fresh clone of commit 994107f here | `runs/ci_time.rst` |
 
 Figures come from the runs named in the last column; `runs/README.md` lists every run with its
@@ -95,8 +100,6 @@ stage, slack, overflow, DRC count and area.
   known) and ends in a miss on the same group. The engine unit bench reaches the case and fails on the
   mutant. The same wait is a weakness: a corrected hint does not prefetch, and its group costs a full
   fill at the miss.
-- A slice packet that ends after the samples of an I_PCM MB but before the 9 bits with which the engine
-  restarts is not in the bench. The model conceals that MB; the RTL's behaviour there is unchecked.
 - Sign-off's RTL comparison leaves 12 of 42,494 compare points (in `u_dequant` and `u_predictor`) to
   20,000 random cycles, not to a proof (`signoff-7`).
 

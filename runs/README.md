@@ -48,3 +48,5 @@ Each run that decided something has a short record beside this table.
 | signoff-7 | commit a4a4ead (the same database, pending rows removed) | `make signoff SIGNOFF_FLAGS=--record`: SIGNOFF PASS, 28 checks pass, 6 not applicable (frozen, antenna, rebuilt, levels, faults, record); IR VDD 2.02%, VSS 1.63%; 60.59 mW; record row in runs/signoff.csv | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | | [signoff_6.rst](signoff_6.rst) |
 | signoff-8 | commit 97a647b, a clean checkout with an empty build folder (release 1.0) | `make signoff SIGNOFF_FLAGS=--record`: every stage in 2 h 46 min to the final GDS, each stage's database equal to base-5's and eco-16's by sha1 (the GDS apart from its dates); SIGNOFF PASS, 28 checks pass, 6 not applicable, lock compared; every project check passed; figures equal signoff-7's | +15.8 | 0 | met | +5.2 at FF | 0 | 0 router markers (2,177 cleared in the ECO's clean-up call), 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | 52.01% at the floorplan | [release_1_0.rst](release_1_0.rst) |
 | signoff-9 | commit 97a647b, the same database | `signoff run --release`: SIGNOFF PASS, 29 checks pass, 5 not applicable; record compared, 20 of 20 items equal; `make views` beside it wrote all nine views | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 92,207 final | | [release_1_0.rst](release_1_0.rst) |
+| signoff-10 | commit 492f7b2 (release database; bench errors case with two more I_PCM cuts) | `make signoff SIGNOFF_FLAGS=--record` in the long-standing build folder, no stage rebuilt: SIGNOFF PASS, 28 checks pass, 6 not applicable; every project check passed; figures equal signoff-8's | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 92,207 final | 52.01% at the floorplan | [release_1_0.rst](release_1_0.rst) |
+| signoff-11 | commit 492f7b2, the same database | `signoff run --release`: SIGNOFF PASS, 29 checks pass, 5 not applicable; record compared, 20 of 20 items equal | +15.8 | 0 | met | +5.2 at FF | 0 | 0 routing violations, 0 judged deck markers | 92,207 final | | [release_1_0.rst](release_1_0.rst) |
