@@ -289,9 +289,11 @@ outline and limits.
      - Not fixed. With the extraction in a session of its own, the stock incremental route with no
        net held made no million violations (3,323 and 1,902 markers after its first two iterations),
        but it stopped in its third iteration on DRT-1231 and did not clear 758 M1 spacing markers
-       between clock root nets and the rails. The ECO keeps release 1.0's held-net calls and
-       clean-up call.
-     - probe ``eco-17``; ``eco-18`` and ``eco-19`` (``runs/eco_route.rst``)
+       between clock root nets and the rails. A probe on a small design traced those markers to the
+       router's check of the root nets' pin-access vias against their double-spacing rule, which
+       taking the rule off before the call removed there. The ECO keeps release 1.0's held-net calls
+       and clean-up call.
+     - probes ``eco-17`` and ``eco-p7``; ``eco-18`` and ``eco-19`` (``runs/eco_route.rst``)
    * - H4
      - The power virus codes a quarter of the 8x8 blocks with four levels each, chosen by busy shares,
        and draws only 1.029 times the sustained run.

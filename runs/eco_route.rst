@@ -604,16 +604,79 @@ and few of the M2 ones. In its report (1,902 markers), 419 of the M1 markers lie
 net (``clknet_0_*``, routed with the tree's double-spacing rule) and a VDD or VSS rail, and of the
 1,123 on M2, 984 have a supply net and 686 a clock net as a source. The route stage had left none of
 these, so the stock call checks the clock nets' non-default spacing against the rails where the route
-stage did not. We have not found why. M1 carries no signal wire here, so the M1 markers lie between
-cell pins and rails, and one likely cause, not tested, is that the whole-database check applies the
-clock root nets' double spacing to their pins next to the rails. The held call never checks held
-wires, so it does not meet them.
+stage did not. M1 carries no signal wire here, so the M1 markers lie between cell pins and rails. We
+first guessed that the check applies the clock root nets' double spacing to their pins next to the
+rails. Probe eco-p7 (below) showed instead that it applies it to their pin-access vias where these
+reach past the pin. The held call never checks held wires, so it does not meet them.
 
 The stock call does not converge as it stands, so the stage stays as it was: the first pass routes with
 every other net held, then its rounds, and the second pass ends with the clean-up call (commit 946fb13).
 A second attempt would free the two nets of the DRT-1231 pins and call the router again, the usual
 remedy for DRT-1231 in an ECO. On this evidence it would meet the same M1 and M2 markers, whose cause
-must be found first. Neither has been tried.
+probe eco-p7 found next. The second attempt has not been tried.
+
+The M1 markers of the stock call (probe eco-p7)
+-----------------------------------------------
+
+Probe eco-p7 looked for the cause on the stock ORFS ``gcd`` design of the asap7 platform (376 cells,
+441 nets), routed by the stock flow on four threads. Its tree builder gives ``clk`` and
+``clknet_0_clk`` the rule ``CTS_NDR_0``, which doubles the spacing on every layer (36 nm on M1), as in
+our block. A variant built with ``-root_buf BUFx16f_ASAP7_75t_R -buf_list BUFx12f_ASAP7_75t_R`` in
+``CTS_ARGS`` puts large buffers on the root net, as our tree does. In a fresh session on each routed
+database (``5_2_route.odb``), the probe ran ``detailed_route -droute_end_iter 3`` with a report after
+every iteration, with and without a small edit (five cells resized and two buffers inserted between
+``global_route -start_incremental`` and ``-end_incremental``), and again with the rule taken off the
+two nets (``$net setNonDefaultRule NULL``) before the call.
+
+.. list-table:: Router markers after iterations 0, 1, 2 and 3
+   :header-rows: 1
+
+   * - run
+     - stock ``gcd`` (BUFx2 root)
+     - BUFx16f root
+   * - full route of the flow, repeated
+     - 63, 9, 8, 0, none on a clock root net
+     - 81, 10, 9, 0, none on M1 or M2 on a clock root net
+   * - incremental call, no edit
+     - 4, 4, 4, 0, all M1 spacing on ``clknet_0_clk``
+     - 6, 6, 6, 0: M1 ``clknet_0_clk`` against VDD and itself, M2 against VDD and VSS
+   * - the same without the ``global_route`` calls
+     - the same 4
+     -
+   * - incremental call with the edit
+     - 12, 4, 4, 0
+     - 15, 6, 6, 0
+   * - rule taken off, no edit
+     - 0
+     - 0
+   * - rule taken off, with the edit
+     - 8, 0 (the edit's own, none on M1)
+     - 11, 0
+
+::
+
+    violation type: Metal Spacing
+          srcs: inst:clkbuf_2_1__f_clk net:clknet_0_clk
+          bbox = (2.8480, 4.9050) - (2.8620, 4.9230) on Layer M1
+
+The markers come from the router's check of a routed database, not from the ECO: a call with no edit
+and no incremental global route finds them, on a net that it then leaves exactly as it was. Every
+marker holds the M1 enclosure of a routed pin-access via (VIA12) where it reaches past the pin shape.
+Pin and via together are then held to the double spacing, so the gap to the rail or to the cell's own
+metal (18 nm) fails. Bare pin shapes of the same nets stand 18 nm from the rails and are never
+flagged, so the rule is not applied to the pins themselves, as the eco-17 record guessed. Iterations
+1 and 2 leave these markers, as iteration 1 did at full size, and only iteration 3 (the first on the
+guides' tiles) clears them. One mechanism fits every case, read from the router's public source and
+not tested, since no command turns it off: the router marks a via next to a pin as tapered, which
+exempts it from the non-default spacing, and does not keep that mark when it reads routed wires back
+from the database.
+
+This accounts for eco-17's M1 markers and for those of its M2 markers that lie between clock root nets
+and the rails. It does not show that the stock call would converge at full size, and it does not touch
+the DRT-1231 stops. A next attempt would take the rule off the clock root nets before the call, whose
+wires are already routed at the double spacing, and free the nets of any DRT-1231 pin. It has not run
+on our block, because each such run takes the router's full memory (40 GB) and the release run held
+it.
 
 Eco-18 and eco-19: the held-net stage on base-7
 -----------------------------------------------

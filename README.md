@@ -122,8 +122,11 @@ stage, slack, overflow, DRC count and area.
   `eco-p3`), so the second pass ends with a clean-up call with no net held. In `eco-19` that call found
   2,021 such markers, stopped once on DRT-1231 at a scan-enable pin, and cleared them on its second
   try; the pass took 104 minutes, 95 of them in the two calls. The stock route with no net held
-  (`eco-17`) did not converge, and its 758 M1 spacing markers between clock root nets and the rails
-  are not explained (`runs/eco_route.rst`). A third DRT-1231 in the clean-up call would fail the stage.
+  (`eco-17`) did not converge. Its 758 M1 spacing markers lie between clock root nets and the rails,
+  and probe `eco-p7` on a small design found that the router holds those nets' pin-access vias to
+  their double-spacing rule once it reads them back from the database; taking the rule off first has
+  not been tried on this block (`runs/eco_route.rst`). A third DRT-1231 in the clean-up call would
+  fail the stage.
 - In release 1.0 the floorplan abuts `u_coef_buf0` on `u_coef_buf1`, and no route to the upper
   macro's lowest pin is clean there; the ECO moves the upper macro up 0.768 um, which leaves a gap that
   the plan's channel rule does not provide for. This commit turns the upper buffer R180 instead. The

@@ -58,3 +58,4 @@ Each run that decided something has a short record beside this table.
 | signoff-12 | commit 946fb13 (flow; eco-19's final database by `make final`, release 1.1 candidate) | `make signoff` in the build folder of base-7: SIGNOFF PASS, 29 checks pass, 5 not applicable; IR VDD 1.72%, VSS 1.21% (1.83% and 1.60% without hot spot 1); 60.40 mW, 1.030 times the sustained run | +7.9 | 0 | met | +7.1 at FF, +12.3 at SS | 0 | 0 routing violations, 0 judged deck markers | 84,474 synthesized, 91,503 final | | [signoff_12.rst](signoff_12.rst) |
 | virus-ir-1 | commit 946fb13 (the same database, `make power-ir-recipe`) | sign-off's power and ir checks with the recipe stream: 57.54 mW, VDD 1.69%, VSS 1.20%, worst points as with the tuned virus, so the tuned virus stays the virus of record | | | | | | | | | [virus_tuning.rst](virus_tuning.rst) |
 | views-3 | commit 946fb13 (the same database, `make views NUM_CORES=4`) | 11 views, 684 ports on their edges; the four stand-alone SDC views give the block's port slack within 0.005 ps (57,777 slacks in func, 7,976 in shift), and the bad view fails on dma_out setup as it should; 12.5 minutes | | | | | | | | | [signoff_12.rst](signoff_12.rst) |
+| eco-p7 | stock ORFS `gcd` of the asap7 platform, its tree's double-spacing rule on the clock root net, four threads | probe: a router call on the routed database, with or without a small ECO, finds M1 and M2 spacing markers on the clock root net at its pin-access vias (4 on the stock design, 6 with BUFx16f roots, against rails there) that iterations 1 and 2 keep and iteration 3 clears; none with the rule taken off the net first | | | | | | 4 and 6 router markers | | | [eco_route.rst](eco_route.rst) |
