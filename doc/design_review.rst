@@ -246,7 +246,8 @@ Review of release 1.0
 
 Release 1.0 was read as a hand-off to chip integration. These findings name results that it reached
 through repairs made downstream of their cause. Release 1.1 fixes each at its cause on the same RTL,
-outline and limits.
+outline and limits, apart from H3. Its clean-checkout run ``signoff-13`` built the same databases as
+the runs named below and passed sign-off and every project check on them (``runs/release_1_1.rst``).
 
 .. list-table::
    :header-rows: 1

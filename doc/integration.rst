@@ -8,11 +8,12 @@ two copies, one per playback channel. Ports, packets and reset behaviour are spe
 *Galah-CABAC interface*, and the floorplan, grid and budgets in *Galah-CABAC specification*. These notes
 give what a chip team needs to place, supply, time and test the block.
 
-These notes describe release 1.0 (commit 97a647b). A clean checkout of that commit built the final
-database with ``make signoff``, which gave ``SIGNOFF PASS`` (run signoff-8), and sign-off with the
-release bars passed on it too (run signoff-9, ``runs/release_1_0.rst``). That database is the one that
-the ECO's run eco-16 had written and signoff-7 had signed, bit for bit, and the views below are written
-from it.
+These notes describe release 1.1 (commit 85823b2). A clean checkout of that commit built the final
+database with ``make signoff``, which gave ``SIGNOFF PASS`` (run signoff-13), and sign-off with the
+release bars passed on it too (run signoff-14, ``runs/release_1_1.rst``). That database is the one that
+the ECO's run eco-19 had written and signoff-12 had signed, bit for bit, and the views below are written
+from it. Release 1.0 (commit 97a647b, ``runs/release_1_0.rst``) has the same ports, pin places, clocks
+and bump map; its grid and figures differ as noted.
 
 Pins
 ----
@@ -113,8 +114,9 @@ Supply and bumps
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no pins of its own on the die edge. The grid ends
 in M8 and M9 straps 1.6 um wide, and the abstract gives the M9 straps as the shapes of one port for
-each net (45 for ``VDD`` and 46 for ``VSS`` in eco-16, with the final stage's straps). The top must not route over the block, so the block is fed
-only from the bumps above it.
+each net (44 for ``VDD`` and 45 for ``VSS`` in release 1.1). The whole grid is built at the floorplan,
+and the final stage adds no strap. The top must not route over the block, so the block is fed only
+from the bumps above it.
 
 The bumps stand at a 50 um pitch in both directions, centred at (25 + 50 *i*, 25 + 50 *j*) um from the
 die origin, ``VDD`` where *i* + *j* is even and ``VSS`` elsewhere. Over this die that is 15 bumps, 8 for
@@ -140,20 +142,20 @@ block's drop and the top's drop share this limit.
    :header-rows: 1
    :widths: 45 55
 
-   * - figure at virus power (``signoff-8``, release 1.0)
+   * - figure at virus power (``signoff-13``, release 1.1)
      - value
    * - block power
-     - 60.59 mW at TT, 47.92 mW of it in the macros
+     - 60.40 mW at TT, 47.92 mW of it in the macros
    * - block drop on ``VDD``
-     - 2.02% (14.1 mV), at ``u_ctx_bank0``
+     - 1.72% (12.1 mV), at the clock buffer of ``u_ctx_bank1``
    * - block drop on ``VSS``
-     - 1.63% (11.4 mV), at ``u_ctx_bank0``
+     - 1.21% (8.5 mV), at ``u_ctx_bank1``
    * - share left to the top
-     - 0.38% on ``VDD`` and 0.77% on ``VSS``
+     - 0.68% on ``VDD`` and 1.19% on ``VSS``
 
-Signoff-6, signoff-7 and signoff-8 read these figures on the same database (eco-16's, which the
-clean checkout of release 1.0 built again). The drop includes the straps that the final stage adds over the whole core above
-M6 (hot spot 1 in ``runs/ir_drop.rst``), so the top sees M8 and M9 straps of each net every 5.4 um.
+Signoff-12 and signoff-13 read these figures on the same database. The top sees M8 and M9 straps of
+each net every 5.4 um, as in release 1.0, where the final stage added half of them after routing and
+the block's drop was 2.02% on ``VDD`` and 1.63% on ``VSS``, leaving the top 0.38% and 0.77%.
 
 Timing views
 ------------
@@ -174,35 +176,35 @@ the command line to write the views of another run.
    * - routed database
      - ``galah_cabac.odb``
      - copy of the flow's ``6_final.odb``
-     - eco-16
+     - eco-19
    * - layout
      - ``galah_cabac.gds``
      - copy of the flow's ``6_final.gds``
-     - eco-16
+     - eco-19
    * - abstract
      - ``galah_cabac.lef``
      - ``write_abstract_lef``, supply ports on the M9 straps
-     - eco-16
+     - eco-19
    * - timing model, slow
      - ``galah_cabac_slow.lib``
      - ``write_timing_model``, SS libraries only
-     - eco-16
+     - eco-19
    * - timing model, fast
      - ``galah_cabac_fast.lib``
      - ``write_timing_model``, FF libraries only
-     - eco-16
+     - eco-19
    * - netlist
      - ``galah_cabac.v``
      - ``write_verilog``, without taps, fillers and decaps
-     - eco-16
+     - eco-19
    * - parasitics
      - ``galah_cabac.spef``
      - OpenRCX with the platform's rules
-     - eco-16
+     - eco-19
    * - constraints, each mode at each corner
      - ``galah_cabac_MODE_CORNER.sdc`` (``func`` and ``shift``, ``slow`` and ``fast``)
      - ``flow/sdc_view.tcl`` from the mode's SDC (see SDC views)
-     - not yet written from a final database
+     - eco-19
 
 .. list-table:: Corners
    :header-rows: 1
@@ -273,8 +275,10 @@ variable or names a reference pin. ``make check-sdc-views-bad``, which ``make vi
 the ``-max`` output delay of ``dma_out`` by 1 ps in the functional view at the slow corner, and passes
 only when the comparison fails on the setup slack of ``dma_out`` and nothing else.
 
-No final database was at hand when the views were written, so ``make views`` has not run. The SDC steps
-of its recipe ran unchanged on two stand-in inputs, each as the final database with its own netlist:
+On the final database of eco-19 (run views-3, ``runs/signoff_12.rst``) all four views passed, with
+the largest difference 0.000977 ps over 57,777 slacks in ``func`` and 7,976 in ``shift``, and the bad
+view failed on ``dma_out`` setup only. Before a final database was at hand, the SDC steps of the
+recipe ran unchanged on two stand-in inputs, each as the final database with its own netlist:
 
 .. list-table::
    :header-rows: 1
@@ -293,6 +297,18 @@ of its recipe ran unchanged on two stand-in inputs, each as the final database w
      - all four views pass, largest difference 0.000977 ps (57,777 slacks in ``func``, 8,010 in
        ``shift``); the bad view fails on ``dma_out`` setup only; the four views took 11.5 minutes
 
+Views of release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+``make views NUM_CORES=4`` ran in the clean checkout of release 1.1 after signoff-13, on its final
+database (``runs/release_1_1.rst``). It wrote all 11 views in 13.7 minutes and passed its own check:
+684 signal ports on their edges, the supply ports on 44 M9 straps for ``VDD`` and 45 for ``VSS``, and
+each of the four SDC views equal to the block's port slack within 0.005 ps, with the bad view failing
+on ``dma_out`` setup only. Each view equals the one written before from eco-19's final database in the
+long-standing build folder (run views-3): the same sha1 for the database, netlist, abstract, Liberty
+models and the four SDC views, and for the SPEF once its date line is left out. The views are built,
+not committed, and ``make views`` writes them again from the same database.
+
 Views of release 1.0
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -301,9 +317,8 @@ Views of release 1.0
 ports on their edges (south 54, north 84, west 274, east 272), 990 timing groups in each Liberty model,
 92,866 nets in the SPEF. Each view equals the one written before from eco-16's final database in this
 project's long-standing build folder: the same sha1 for the database, netlist, abstract, Liberty
-models and SDC files, and for the SPEF and GDS once their dates are left out. The table above names
-eco-16, the run that first made that database. The views are built, not committed, and ``make views``
-writes them again from the same database.
+models and SDC files, and for the SPEF and GDS once their dates are left out. Eco-16 first made that
+database. Its SDC views still sourced the sign-off command's ``sdc.tcl`` and were not meant for the top.
 
 Views of base-3
 ~~~~~~~~~~~~~~~
@@ -343,7 +358,7 @@ phase at 100 MHz, and the reset pins drive the reset nets directly. Every macro'
 low in this mode.
 
 - There are 16 chains, from ``scan_in[k]`` on the south edge to ``scan_out[k]`` on the north edge. Their
-  lengths differ by one flop at most (846 to 847 in eco-16), and the stitching writes them to
+  lengths differ by one flop at most (846 to 847 in eco-19), and the stitching writes them to
   ``scan_chains.rpt`` of each run.
 - The scan flops (``SDFHx1``) have only an inverted output, so a chain of an odd number of flops returns
   its pattern inverted.

@@ -59,3 +59,6 @@ Each run that decided something has a short record beside this table.
 | virus-ir-1 | commit 946fb13 (the same database, `make power-ir-recipe`) | sign-off's power and ir checks with the recipe stream: 57.54 mW, VDD 1.69%, VSS 1.20%, worst points as with the tuned virus, so the tuned virus stays the virus of record | | | | | | | | | [virus_tuning.rst](virus_tuning.rst) |
 | views-3 | commit 946fb13 (the same database, `make views NUM_CORES=4`) | 11 views, 684 ports on their edges; the four stand-alone SDC views give the block's port slack within 0.005 ps (57,777 slacks in func, 7,976 in shift), and the bad view fails on dma_out setup as it should; 12.5 minutes | | | | | | | | | [signoff_12.rst](signoff_12.rst) |
 | eco-p7 | stock ORFS `gcd` of the asap7 platform, its tree's double-spacing rule on the clock root net, four threads | probe: a router call on the routed database, with or without a small ECO, finds M1 and M2 spacing markers on the clock root net at its pin-access vias (4 on the stock design, 6 with BUFx16f roots, against rails there) that iterations 1 and 2 keep and iteration 3 clears; none with the rule taken off the net first | | | | | | 4 and 6 router markers | | | [eco_route.rst](eco_route.rst) |
+| signoff-13 | commit 85823b2, a clean checkout with an empty build folder (release 1.1) | `make signoff SIGNOFF_FLAGS=--record`: every stage in 4 h 07 min to the final GDS, each stage's database equal to base-7's, eco-18's and eco-19's by sha1 (the GDS apart from its dates); detailed route to 0 markers after eight iterations with no bound; SIGNOFF PASS, 28 checks pass, 6 not applicable, lock compared; every project check passed; figures equal signoff-12's; record row written | +7.9 | 0 | met | +7.1 at FF, +12.3 at SS | 0 | 0 router markers (2,021 cleared in the ECO's second clean-up call), 0 routing violations, 0 judged deck markers | 84,474 synthesized, 91,503 final | 52.01% at the floorplan | [release_1_1.rst](release_1_1.rst) |
+| signoff-14 | commit 85823b2, the same database | `signoff run --release`: SIGNOFF PASS, 29 checks pass, 5 not applicable; record compared, 20 of 20 items equal | +7.9 | 0 | met | +7.1 at FF | 0 | 0 routing violations, 0 judged deck markers | 91,503 final | | [release_1_1.rst](release_1_1.rst) |
+| views-4 | commit 85823b2, the same database (`make views NUM_CORES=4`) | 11 views in 13.7 minutes, each equal to views-3's by sha1 (the SPEF apart from its date); the four SDC views give the block's port slack within 0.005 ps, and the bad view fails on dma_out setup | | | | | | | | | [release_1_1.rst](release_1_1.rst) |
