@@ -20,8 +20,8 @@ its netlist. `make views` wrote every hand-off view from it, with stand-alone SD
 database equals, by sha1, the one that was built stage by stage and signed off before in a build
 folder of long standing (runs `base-7`, `eco-18`, `eco-19`, `signoff-12`; `runs/release_1_1.rst`).
 
-Release 1.1 keeps release 1.0's RTL, outline and limits, and fixes at their causes the results that
-release 1.0 reached through repairs downstream:
+Release 1.1 keeps release 1.0's RTL, outline and limits. It fixes at their causes the results that
+release 1.0 reached through repairs downstream, apart from the ECO route:
 
 - The coefficient buffers stand MY under R180, so no pin lies next to their shared edge and no macro
   moves after the floorplan. The floorplan check holds the final database to the floorplan's macro
@@ -33,7 +33,8 @@ release 1.0 reached through repairs downstream:
   on VDD and 1.60% on VSS (`make ir-before`).
 - The ECO keeps release 1.0's held-net calls and clean-up call. A stock incremental route with no net
   held (probe `eco-17`) made no million violations once the extraction had a session of its own, but
-  stopped in its third iteration on DRT-1231 and left 758 M1 spacing markers uncleared
+  stopped in its third iteration on DRT-1231 and left 758 M1 spacing markers uncleared. Probe `eco-p7`
+  on a small design traced those markers to the clock root nets' double-spacing rule
   (`runs/eco_route.rst`).
 - The recipe virus runs through sign-off's power and ir checks beside the tuned one, and the tuned one,
   with the larger drop, stays the virus of record (`runs/virus_tuning.rst`).
@@ -87,9 +88,8 @@ west of the bank's hot-spot grid.
   that times the block flat may read less: flat timing of ASAP7 blocks has read hold 4 to 6 ps worse
   than the block alone, which this margin covers with about 1 ps to spare.
 - Release 1.1, like release 1.0, repeats one machine's result at the Makefile's thread counts; the
-  same commit on another machine or at other thread counts has not been run to the end. A clean
-  checkout of release 1.0's flow on a slower machine of the same kind repeated its databases bit for
-  bit as far as the ECO stage, at 2.2 to 2.9 times each stage's time.
+  same commit on another machine or at other thread counts has not been run to the end here. A
+  slower machine may take more than 4 h 54 min for `make signoff`.
 
 ## Known limits and weaknesses
 
