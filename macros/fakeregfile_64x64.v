@@ -20,6 +20,10 @@ module fakeregfile_64x64 (
   end
 
   // A read of the word being written in the same cycle is undefined in the macro, so the model returns X.
+  // With ren_in low the read port's output is unknown too. Verilator turns an X into a constant, 0 unless
+  // --x-assign says otherwise, which can pass for a held or an empty word. The X therefore lies over the
+  // last output turned one place in a twisted ring, so that the word does not hold in a two-state
+  // simulator either.
   always @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in)) begin
@@ -27,6 +31,8 @@ module fakeregfile_64x64 (
       end else begin
         rdata_out <= mem[raddr_in];
       end
+    end else begin
+      rdata_out <= {rdata_out[62:0], ~rdata_out[63]} ^ {64{1'bx}};
     end
   end
 

@@ -440,9 +440,37 @@ module dequant
   assign buf_release = a_valid && a_last && advance;
   assign buf_release_sel = buf_q;
 
+  // READ DATA HOLD
+  // The buffer's output is not defined while its chip enable is low, so a word whose
+  // stage B stalls is captured in the cycle after its read and taken from here.
+  logic                  read_q;
+  logic                  held_valid;
+  logic [63:0]           held_data;
+  logic [63:0]           word_data;
+  logic                  gclk_hold;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_q <= 1'b0;
+      held_valid <= 1'b0;
+    end else begin
+      read_q <= cbr_re;
+      if (advance)
+        held_valid <= 1'b0;
+      else if (read_q)
+        held_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_cg_hold (.clk(clk), .enable(read_q & ~advance), .test_enable(scan_en), .gated_clk(gclk_hold));
+
+  always_ff @(posedge gclk_hold) begin
+    held_data <= cbr_data;
+  end
+
+  assign word_data = held_valid ? held_data : cbr_data;
+
   // STAGE B: LEVELS AND LEVEL SCALES
-  // A stalled word's read data stays valid because the macro holds its output
-  // until the next access, and no read is issued during a stall.
   logic [3:0][17:0]      level;
   logic [13:0]           level_scale [4];
   logic [3:0]            lane_shift [4];
@@ -457,7 +485,7 @@ module dequant
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      level[k] = a_read ? {{2{cbr_data[16 * k + 15]}}, cbr_data[16 * k +: 16]} : 18'd0;
+      level[k] = a_read ? {{2{word_data[16 * k + 15]}}, word_data[16 * k +: 16]} : 18'd0;
       level_scale[k] = a_bypass ? 14'd1 : a_weight[k] * a_norm[k];
       lane_shift[k] = a_shift_main;
     end
