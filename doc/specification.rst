@@ -151,15 +151,20 @@ slice, are in the interface note (R1, R2, second review S2).
 
 A decision on the same context as the previous bin, a bypass bin or pair and a terminate bin are
 decoded in the cycle they are accepted. A decision on a new context takes a second cycle, because the
-cache lookup and the range update do not fit in one cycle together. A fill loads one cache row of up
-to eight contexts a cycle, one half-word from each bank.
+cache lookup and the range update do not fit in one cycle together. In that second cycle the engine
+also looks up, in the current cache set, the contexts of the parser's next request for both outcomes
+of the bin, which the parser holds in registers, and loads the one that the bin selects. A decision
+on that context then takes one cycle, so a run of decisions that each change context costs 1.5
+cycles a bin. A fill loads one cache row of up to eight contexts a cycle, one half-word from each
+bank.
 
 Memories
 --------
 
 Every macro sits behind a wrapper with a BIST port, and sign-off simulates them with the project's own
-behavioural models, which use the macros' Liberty pin names. The organisation of each macro is given
-in the interface note.
+behavioural models, which use the macros' Liberty pin names. A model's read word is unknown in every
+cycle in which the macro, or its read port, is not selected, so a read word is good only in the cycle
+after the read. The organisation of each macro is given in the interface note.
 
 .. list-table::
    :header-rows: 1
@@ -204,11 +209,15 @@ larger of the two means (R3).
 
 - Reconstruction needs 128 cycles per MB at four samples a cycle, plus the wait for each block's
   reconstructed neighbours. We hold it to 200 cycles for every MB type.
-- The engine decodes about one context bin a cycle. We budget 1.6 cycles a bit for parsing, MB-layer
-  elements and group changes included, which is 330 cycles at 206 bits.
+- The engine decodes a context bin in one cycle when its context is held or was looked up ahead,
+  and in two otherwise, and two bypass bins a cycle. Camera content carries about 1.1 bins a bit,
+  most of them decisions that change context, so we budget 1.8 cycles a bit for parsing, MB-layer
+  elements and group changes included, which is 371 cycles at 206 bits.
 
-The sustained bench run mixes small and large MBs at an average of at least 206 bits and reports the
-figure ``cycles_per_mb``, whose limit is 411. Above 390, the look-ahead second bin is the first remedy.
+The sustained bench run is one 2160p MB row of 240 MBs with the statistics of an encoder's intra
+output, at an average of at least 206 bits. It reports the figure ``cycles_per_mb`` in steady state at
+the output, whose limit is 411. Above 390, the look-ahead second bin is the first remedy. The ``modes``
+run holds 8x8 I_NxN MBs without residual to 200 reconstruction cycles per MB.
 
 Floorplan
 ---------

@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 
 import argparse
-import copy
 import os
 import random
 import sys
@@ -9,8 +8,11 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cabac import ArithmeticDecoder, make_context_table  # noqa: E402
-from encoder import SliceEncoder, encode_slice  # noqa: E402
-from generator import Profile, SyntaxGenerator, block_neighbours, legal_modes, levels_conform  # noqa: E402
+from encoder import encode_slice  # noqa: E402
+from generator import (  # noqa: E402
+    IntraStatistics, IntraStatisticsGenerator, Profile, SyntaxGenerator, block_neighbours, legal_modes,
+    levels_conform,
+)
 from packets import (  # noqa: E402
     TYPE_SLICE, bist_packet, escape, header, picture_packet, raw_packet, scaling_packet, slice_fields,
     slice_packet, status_packet, table_packet, unescape, words_from_bytes, write_outputs, write_words,
@@ -21,7 +23,7 @@ from stream import (  # noqa: E402
     BlockModel, ERROR_CONFIG, ERROR_DECODE, ERROR_HEADER, ERROR_NO_CONFIG, ERROR_PAYLOAD,
     ERROR_SATURATE, ERROR_TABLE,
 )
-from syntax import I_16X16, I_NXN, I_PCM, Macroblock, next_qp  # noqa: E402
+from syntax import I_16X16, I_NXN, I_PCM, Macroblock  # noqa: E402
 
 CASES_DIR = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
 TABLE = make_context_table()
@@ -162,6 +164,17 @@ def case_modes():
     generator_9 = case.generator(13, profile)
     fourth = generator_9.slice_mbs(0, 4, 36, 0, 0, False, ["4x4", "16x16", "4x4", "16x16"])
     case.slice(fourth, 0, 36, 0, 0, t8x8=0)
+
+    # two pictures of 8x8 I_NxN MBs without residual, whose reconstruction time the bench measures
+    case.picture(20, 2, 8, 8)
+    segment_word = len(case.words)
+    generator_8x8 = case.generator(14)
+    for _ in range(2):
+        uncoded = generator_8x8.slice_mbs(0, 40, 30, kinds=["8x8"] * 40)
+        for mb in uncoded:
+            mb.cbp_luma = 0
+            mb.cbp_chroma = 0
+        case.slice(uncoded, 0, 30)
     case.status()
     model = case.run()
 
@@ -191,8 +204,19 @@ def case_modes():
     require(deltas == {True, False}, "modes: mb_qp_delta of one sign only")
     require(len(i16_variants) == 6, "modes: I_16x16 cbp variants %s" % sorted(i16_variants))
     require({8, 10} <= pcm_depths, "modes: I_PCM depths %s" % sorted(pcm_depths))
-    require(model.pictures == 3 and not model.nonconforming, "modes: pictures or ranges")
+    require(model.pictures == 5 and not model.nonconforming, "modes: pictures or ranges")
     require(error_bits(status_words(case)[-1]) == set(), "modes: unexpected error bits")
+
+    before = BlockModel()
+    before.run(case.words[:segment_word])
+    case.info["recon_8x8_first_mb"] = sum(1 for note in before.notes if note.kind == "sample") // 128
+    case.info["recon_8x8_mbs"] = 80
+    case.info["recon_8x8_steady_from"] = 4
+    segment = [parsed for _, parsed in model.decoded][-80:]
+    require(all(parsed.mb_type == I_NXN and parsed.syntax.transform_8x8 and not parsed.syntax.cbp_luma
+                and not parsed.syntax.cbp_chroma for parsed in segment), "modes: 8x8 segment")
+    case.info["recon_8x8_bins_per_mb"] = "%.0f" % (sum(parsed.bins_decision + parsed.bins_bypass
+                                                       + parsed.bins_terminate for parsed in segment) / 80)
     return case
 
 
@@ -720,51 +744,42 @@ def case_review():
 
 # SUSTAINED
 
-def sized_slice(case, generator, first, count, qp, targets, profiles, candidates=24):
-    """MBs chosen one by one, each the candidate whose coded size comes closest to its target in bits."""
-    width, height, depth_luma, depth_chroma = case.geometry
-    encoder = SliceEncoder(width, height, first, qp, TABLE, 1, depth_luma, depth_chroma)
-    chosen = []
-    qp_y = qp
-    for index in range(count):
-        address = first + index
-        target = targets[index]
-        generator.profile = profiles[0] if target < 120 else profiles[1]
-        best = None
-        for _ in range(candidates):
-            mb = generator.macroblock(address, first)
-            candidate_qp = next_qp(qp_y, mb.qp_delta if mb.has_qp_delta() else 0, depth_luma)
-            generator.conform(mb, candidate_qp)
-            trial = copy.deepcopy(encoder)
-            start = len(trial.writer)
-            trial.encode_macroblock(address, mb)
-            size = len(trial.writer) - start
-            if best is None or abs(size - target) < abs(best[0] - target):
-                best = (size, mb, trial, candidate_qp)
-        chosen.append(best[1])
-        encoder = best[2]
-        qp_y = best[3]
-    return chosen
-
-
 def case_sustained():
+    """One slice of 240 8-bit MBs, a 2160p MB row, with the statistics of an encoder's intra output."""
     case = Case("sustained")
-    case.picture(8, 4, 10, 10)
+    width, height, qp = 30, 8, 29
+    case.picture(width, height, 8, 8)
     case.table()
-    generator = case.generator(71, balanced=False)
-    small = Profile(kinds={"16x16": 3, "4x4": 1}, cbp_luma_rate=0.0, chroma_weights=(3, 1, 0), coefficients=1.5,
-                    qp_delta_rate=0.1, escape_rate=0.0)
-    large = Profile(kinds={"4x4": 2, "8x8": 2}, cbp_luma_rate=0.85, block_rate=0.8, chroma_weights=(0, 1, 2),
-                    coefficients=2.5, qp_delta_rate=0.2)
-    targets = [60 if index % 2 == 0 else 360 for index in range(32)]
+    generator = IntraStatisticsGenerator(71, width, height, IntraStatistics())
+    mbs = generator.slice_mbs(0, width * height, qp, kinds=generator.kinds(width * height))
     case.mark("measure_from_word")
-    for first, count, qp in ((0, 16, 26), (16, 16, 30)):
-        mbs = sized_slice(case, generator, first, count, qp, targets[first:first + count], (small, large))
-        case.slice(mbs, first, qp)
+    case.slice(mbs, 0, qp)
     model = case.run()
-    require(case.bits / 32 >= 206, "sustained: %.1f bits per MB" % (case.bits / 32))
+    count = len(mbs)
     require(not model.nonconforming and model.pictures == 1, "sustained: ranges or pictures")
-    case.info["bits_per_mb"] = case.bits // 32
+    require(206 <= case.bits / count <= 215, "sustained: %.1f bits per MB" % (case.bits / count))
+    require(all(not mb.qp_delta for mb in mbs), "sustained: mb_qp_delta")
+
+    levels = [level for mb in mbs
+              for group in ([mb.luma_dc], mb.luma, mb.luma8x8, mb.chroma_dc, [block for plane in mb.chroma_ac
+                                                                              for block in plane])
+              for block in group for level in block if level]
+    decisions = sum(parsed.bins_decision for _, parsed in model.decoded)
+    bypasses = sum(parsed.bins_bypass for _, parsed in model.decoded)
+    terminates = sum(parsed.bins_terminate for _, parsed in model.decoded)
+    case.info["steady_from_mb"] = 4
+    case.info["bits_per_mb"] = "%.1f" % (case.bits / count)
+    case.info["decision_bins_per_mb"] = "%.1f" % (decisions / count)
+    case.info["bypass_bins_per_mb"] = "%.1f" % (bypasses / count)
+    case.info["terminate_bins_per_mb"] = "%.1f" % (terminates / count)
+    case.info["bins_per_bit"] = "%.3f" % ((decisions + bypasses + terminates) / case.bits)
+    case.info["levels_per_mb"] = "%.1f" % (len(levels) / count)
+    case.info["level_one_percent"] = "%.1f" % (100 * sum(abs(level) == 1 for level in levels) / len(levels))
+    case.info["predicted_mode_percent"] = "%.1f" % (100 * generator.predicted_modes / generator.luma_modes)
+    for kind, name in (("4x4", "nxn_4x4"), ("8x8", "nxn_8x8"), ("16x16", "i16x16")):
+        share = sum(1 for mb in mbs if ("16x16" if mb.mb_type == I_16X16 else "8x8" if mb.transform_8x8
+                                        else "4x4") == kind)
+        case.info["%s_percent" % name] = "%.1f" % (100 * share / count)
     return case
 
 

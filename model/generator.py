@@ -1,3 +1,4 @@
+import math
 import random
 from dataclasses import dataclass, field
 
@@ -255,3 +256,176 @@ class SyntaxGenerator:
             qp = next_qp(qp, mb.qp_delta if mb.has_qp_delta() else 0, self.depth_luma)
             mbs.append(self.conform(mb, qp, cb_offset, cr_offset))
         return mbs
+
+
+@dataclass
+class IntraStatistics:
+    """Shares and rates of an encoder's intra output, for camera content at a middle QP.
+
+    kinds weights the MB kinds '4x4', '8x8' and '16x16', and predicted_rate is the share of luma
+    modes equal to the predicted mode. Every MB draws an activity, lognormal with mean 1 and
+    activity_spread as the deviation of its logarithm, so that flat and detailed MBs mix. A luma 4x4
+    block is coded with the chance 1 - exp(-coded_rate * activity), an 8x8 block as if it were four
+    of them, and chroma DC and AC blocks in the same way with their own rates. An I_16x16 MB codes its
+    luma DC as an 8x8 block is coded, and each AC block at a quarter of the rate. A coded block holds
+    one level and on average levels * activity more (four times that in 8x8), at scan positions whose
+    weight falls by the factor decay from one position to the next (by its fourth root in 8x8).
+    one_share of the levels are +-1, and each larger magnitude is larger_ratio times as likely as
+    the one below it.
+    """
+
+    kinds: dict = field(default_factory=lambda: {"4x4": 60, "8x8": 36, "16x16": 4})
+    predicted_rate: float = 0.8
+    activity_spread: float = 0.9
+    coded_rate: float = 0.9
+    levels: float = 1.8
+    decay: float = 0.7
+    one_share: float = 0.74
+    larger_ratio: float = 0.45
+    chroma_dc_rate: float = 0.8
+    chroma_ac_rate: float = 0.1
+    chroma_weights: tuple = (6, 2, 2, 1)
+    pred16_weights: tuple = (3, 3, 3, 1)
+
+
+class IntraStatisticsGenerator(SyntaxGenerator):
+    """Draws MBs with the statistics of an encoder's intra output, without mb_qp_delta.
+
+    It keeps the luma prediction modes of the slice by 4x4 cell, so that it knows the predicted
+    mode of every block, and counts the modes that equal it.
+    """
+
+    def __init__(self, seed, width_mbs, height_mbs, statistics, depth_luma=8, depth_chroma=8, scaling=None):
+        super().__init__(seed, width_mbs, height_mbs, depth_luma, depth_chroma, Profile(qp_delta_rate=0.0),
+                         scaling, balanced_modes=False)
+        self.statistics = statistics
+        self.cell_modes = {}
+        self.luma_modes = 0
+        self.predicted_modes = 0
+
+    def kinds(self, count):
+        """count MB kinds in random order, each kind as near its share as whole MBs allow."""
+        weights = self.statistics.kinds
+        total = sum(weights.values())
+        shares = {kind: count * weight / total for kind, weight in weights.items()}
+        numbers = {kind: int(share) for kind, share in shares.items()}
+        for kind in sorted(shares, key=lambda kind: numbers[kind] - shares[kind])[:count - sum(numbers.values())]:
+            numbers[kind] += 1
+        kinds = [kind for kind in weights for _ in range(numbers[kind])]
+        self.rng.shuffle(kinds)
+        return kinds
+
+    def activity(self):
+        spread = self.statistics.activity_spread
+        return self.rng.lognormvariate(-spread * spread / 2, spread)
+
+    def coded(self, rate, activity):
+        return self.rng.random() < 1 - math.exp(-rate * activity)
+
+    def magnitude(self):
+        if self.rng.random() < self.statistics.one_share:
+            return 1
+        magnitude = 2
+        while self.rng.random() < self.statistics.larger_ratio:
+            magnitude += 1
+        return magnitude
+
+    def coded_levels(self, slots, mean, decay):
+        """Levels of a coded block in scan order, at least one, mostly at the low frequencies."""
+        levels = [0] * slots
+        count = min(slots, 1 + int(self.rng.expovariate(1.0 / mean)))
+        weights = [decay ** index for index in range(slots)]
+        for _ in range(count):
+            index = self.rng.choices(range(slots), weights=weights)[0]
+            weights[index] = 0
+            levels[index] = self.magnitude() * (1 if self.rng.random() < 0.5 else -1)
+        return levels
+
+    def weighted_mode(self, legal, weights):
+        return self.rng.choices(legal, weights=[weights[mode] for mode in legal])[0]
+
+    # LUMA MODES
+
+    def predicted_mode(self, first_mb, column, row):
+        """predIntraNxNPredMode of the block whose upper-left 4x4 cell is (column, row) in the picture."""
+        modes = []
+        for x, y in ((column - 1, row), (column, row - 1)):
+            if x < 0 or y < 0 or x >= 4 * self.width or (y // 4) * self.width + x // 4 < first_mb:
+                return 2
+            modes.append(self.cell_modes.get((x, y), 2))
+        return min(modes)
+
+    def luma_mode(self, kind, first_mb, column, row, neighbours):
+        legal = legal_modes(kind, *neighbours)
+        predicted = self.predicted_mode(first_mb, column, row)
+        others = [mode for mode in legal if mode != predicted]
+        if predicted in legal and (not others or self.rng.random() < self.statistics.predicted_rate):
+            mode = predicted
+        else:
+            mode = self.rng.choice(others)
+        self.luma_modes += 1
+        self.predicted_modes += mode == predicted
+        return mode
+
+    # MACROBLOCKS
+
+    def macroblock(self, address, first_mb, transform_8x8_mode=True, kind=None):
+        """One MB of kind '8x8' or '16x16', or else '4x4', as kinds() gives them."""
+        statistics = self.statistics
+        if kind == "8x8" and not transform_8x8_mode:
+            kind = "4x4"
+        left, top, topleft = self.availability(address, first_mb)
+        mb_column = 4 * (address % self.width)
+        mb_row = 4 * (address // self.width)
+        activity = self.activity()
+        mb = Macroblock()
+
+        if kind == "16x16":
+            mb.mb_type = I_16X16
+            mb.pred16 = self.weighted_mode(legal_modes("16x16", left, top, topleft), statistics.pred16_weights)
+            if self.coded(4 * statistics.coded_rate, activity):
+                mb.luma_dc = self.coded_levels(16, statistics.levels * activity, statistics.decay)
+            mb.luma = [self.coded_levels(15, statistics.levels * activity, statistics.decay)
+                       if self.coded(statistics.coded_rate / 4, activity) else [0] * 15 for _ in range(16)]
+            mb.cbp_luma = 15 if any(any(block) for block in mb.luma) else 0
+            for row in range(4):
+                for column in range(4):
+                    self.cell_modes[(mb_column + column, mb_row + row)] = 2
+        else:
+            mb.mb_type = I_NXN
+            mb.transform_8x8 = 1 if kind == "8x8" else 0
+            mb.intra_modes = []
+            if mb.transform_8x8:
+                for block in range(4):
+                    column, row = 2 * (block % 2), 2 * (block // 2)
+                    mode = self.luma_mode("8x8", first_mb, mb_column + column, mb_row + row,
+                                          block_neighbours(4 * column, 4 * row, left, top, topleft))
+                    mb.intra_modes.append(mode)
+                    for cell in ((0, 0), (1, 0), (0, 1), (1, 1)):
+                        self.cell_modes[(mb_column + column + cell[0], mb_row + row + cell[1])] = mode
+                    if self.coded(4 * statistics.coded_rate, activity):
+                        mb.luma8x8[block] = self.coded_levels(64, 4 * statistics.levels * activity,
+                                                              statistics.decay ** 0.25)
+                        mb.cbp_luma |= 1 << block
+            else:
+                for block in range(16):
+                    x, y = luma4x4_position(block)
+                    mode = self.luma_mode("4x4", first_mb, mb_column + x // 4, mb_row + y // 4,
+                                          block_neighbours(x, y, left, top, topleft))
+                    mb.intra_modes.append(mode)
+                    self.cell_modes[(mb_column + x // 4, mb_row + y // 4)] = mode
+                    if self.coded(statistics.coded_rate, activity):
+                        mb.luma[block] = self.coded_levels(16, statistics.levels * activity, statistics.decay)
+                        mb.cbp_luma |= 1 << (block // 4)
+
+        mb.chroma_mode = self.weighted_mode(legal_modes("chroma", left, top, topleft), statistics.chroma_weights)
+        mb.chroma_dc = [self.coded_levels(8, statistics.levels * activity, statistics.decay)
+                        if self.coded(statistics.chroma_dc_rate, activity) else [0] * 8 for _ in range(2)]
+        mb.chroma_ac = [[self.coded_levels(15, statistics.levels * activity, statistics.decay)
+                         if self.coded(statistics.chroma_ac_rate, activity) else [0] * 15 for _ in range(8)]
+                        for _ in range(2)]
+        if any(any(block) for plane in mb.chroma_ac for block in plane):
+            mb.cbp_chroma = 2
+        elif any(any(block) for block in mb.chroma_dc):
+            mb.cbp_chroma = 1
+        return mb

@@ -17,6 +17,16 @@ module arith_decoder (
   output logic        bin_rsp_valid,
   output logic [1:0]  bin_rsp_bins,
 
+  // NEXT REQUEST FOR EACH OUTCOME
+  input  logic        bin_next0_valid,
+  input  logic [1:0]  bin_next0_kind,
+  input  logic [9:0]  bin_next0_ctx,
+  input  logic [2:0]  bin_next0_grp,
+  input  logic        bin_next1_valid,
+  input  logic [1:0]  bin_next1_kind,
+  input  logic [9:0]  bin_next1_ctx,
+  input  logic [2:0]  bin_next1_grp,
+
   // BIT WINDOW
   input  logic [31:0] sd_bits,
   input  logic [5:0]  sd_count,
@@ -31,6 +41,19 @@ module arith_decoder (
   input  logic        look_way,
   input  logic [5:0]  look_slot,
   input  logic [6:0]  look_state,
+
+  // LOOK-AHEAD
+  output logic [2:0]  ahead0_grp,
+  output logic [9:0]  ahead0_ctx,
+  input  logic        ahead0_hit,
+  input  logic [5:0]  ahead0_slot,
+  input  logic [6:0]  ahead0_state,
+  output logic [2:0]  ahead1_grp,
+  output logic [9:0]  ahead1_ctx,
+  input  logic        ahead1_hit,
+  input  logic [5:0]  ahead1_slot,
+  input  logic [6:0]  ahead1_state,
+  input  logic        ahead_way,
 
   // CONTEXT UPDATE
   output logic        upd_valid,
@@ -271,8 +294,10 @@ module arith_decoder (
   assign is_decision = bin_req_kind == BIN_DECISION;
   assign stage_open = !rst && !init_pending && !context_pending;
 
-  // Nothing else writes the held context's slot while it is held, and every slice and
-  // every restart after PCM samples begins with eng_init_req, which drops it.
+  // Nothing else writes the held context's slot while it is held, because it lies in the
+  // set of the last accepted lookup and a fill only replaces the other set. A context taken
+  // from the look-ahead comes from that same set. Every slice and every restart after PCM
+  // samples begins with eng_init_req, which drops the held context.
   assign context_hit = context_valid && bin_req_ctx == context_ctx;
   assign direct_ready = stage_open && bits_ready && (!is_decision || context_hit);
   assign lookup_ready = stage_open && is_decision && !context_hit && look_hit;
@@ -459,17 +484,76 @@ module arith_decoder (
 
   assign eng_sd_take = {2'b0, take_q};
 
+  // LOOK-AHEAD
+  // During a pending decode the lookup port is idle and the parser holds the next request
+  // for both outcomes in registers. Each one that is a decision on another context of the
+  // current set is looked up, so the register can load the context of the next request
+  // instead of moving on, and that request decodes in the cycle it arrives.
+  logic ahead0_usable;
+  logic ahead1_usable;
+  logic lps_ahead_usable;
+  logic mps_ahead_usable;
+
+  assign ahead0_grp = bin_next0_grp;
+  assign ahead0_ctx = bin_next0_ctx;
+  assign ahead1_grp = bin_next1_grp;
+  assign ahead1_ctx = bin_next1_ctx;
+
+  assign ahead0_usable = context_pending && bin_next0_valid && bin_next0_kind == BIN_DECISION && ahead0_hit && bin_next0_ctx != context_ctx;
+  assign ahead1_usable = context_pending && bin_next1_valid && bin_next1_kind == BIN_DECISION && ahead1_hit && bin_next1_ctx != context_ctx;
+
+  // An LPS decodes the bin !mps, so its next request is bin_next0 when mps is 1.
+  assign lps_ahead_usable = context_q.mps ? ahead0_usable : ahead1_usable;
+  assign mps_ahead_usable = context_q.mps ? ahead1_usable : ahead0_usable;
+
   // CONTEXT REGISTER UPDATE
-  // A lookup loads the register, and a decision moves it to the next state. Both
-  // next states go through the tables in parallel with the range update.
+  // A lookup loads the register, and a decision moves it to the next state of its context
+  // or to a looked-ahead context. Both candidates go through the tables in parallel with the
+  // range update. Every choice but is_lps is made from registers, so the late is_lps stays
+  // the last select in front of the register.
   context_entry_t look_entry;
-  context_entry_t after_mps;
-  context_entry_t after_lps;
+  logic [6:0]     lps_state;
+  logic [6:0]     mps_state;
+  context_entry_t lps_entry;              // register after an LPS
+  context_entry_t mps_entry;              // register after an MPS
+  logic [9:0]     lps_ctx;
+  logic [9:0]     mps_ctx;
+  logic           lps_way;
+  logic           mps_way;
+  logic [5:0]     lps_slot;
+  logic [5:0]     mps_slot;
   logic           context_clock;
 
   assign look_entry = context_entry(look_state);
-  assign after_mps = context_entry(context_q.state_mps);
-  assign after_lps = context_entry(context_q.state_lps);
+
+  always_comb begin
+    lps_state = context_q.state_lps;
+    lps_ctx = context_ctx;
+    lps_way = context_way;
+    lps_slot = context_slot;
+    if (lps_ahead_usable) begin
+      lps_state = context_q.mps ? ahead0_state : ahead1_state;
+      lps_ctx = context_q.mps ? bin_next0_ctx : bin_next1_ctx;
+      lps_way = ahead_way;
+      lps_slot = context_q.mps ? ahead0_slot : ahead1_slot;
+    end
+  end
+
+  always_comb begin
+    mps_state = context_q.state_mps;
+    mps_ctx = context_ctx;
+    mps_way = context_way;
+    mps_slot = context_slot;
+    if (mps_ahead_usable) begin
+      mps_state = context_q.mps ? ahead1_state : ahead0_state;
+      mps_ctx = context_q.mps ? bin_next1_ctx : bin_next0_ctx;
+      mps_way = ahead_way;
+      mps_slot = context_q.mps ? ahead1_slot : ahead0_slot;
+    end
+  end
+
+  assign lps_entry = context_entry(lps_state);
+  assign mps_entry = context_entry(mps_state);
 
   clock_gate u_context_gate (
     .clk(clk),
@@ -485,7 +569,10 @@ module arith_decoder (
       context_slot <= look_slot;
       context_q <= look_entry;
     end else begin
-      context_q <= is_lps ? after_lps : after_mps;
+      context_ctx <= is_lps ? lps_ctx : mps_ctx;
+      context_way <= is_lps ? lps_way : mps_way;
+      context_slot <= is_lps ? lps_slot : mps_slot;
+      context_q <= is_lps ? lps_entry : mps_entry;
     end
   end
 

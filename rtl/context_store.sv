@@ -23,6 +23,19 @@ module context_store (
   output logic [5:0]  look_slot,
   output logic [6:0]  look_state,
 
+  // LOOK-AHEAD IN THE CURRENT SET
+  input  logic [2:0]  ahead0_grp,
+  input  logic [9:0]  ahead0_ctx,
+  output logic        ahead0_hit,
+  output logic [5:0]  ahead0_slot,
+  output logic [6:0]  ahead0_state,
+  input  logic [2:0]  ahead1_grp,
+  input  logic [9:0]  ahead1_ctx,
+  output logic        ahead1_hit,
+  output logic [5:0]  ahead1_slot,
+  output logic [6:0]  ahead1_state,
+  output logic        ahead_way,
+
   // CONTEXT UPDATE
   input  logic        upd_valid,
   input  logic        upd_way,
@@ -215,6 +228,30 @@ module context_store (
 
   logic look_accept;
   assign look_accept = look_valid && look_hit;
+
+  // LOOK-AHEAD
+  // These lookups read only the current set, which holds the engine's context, so a context
+  // loaded from them is as safe from fills as one accepted by a lookup. The other set may be
+  // filled or written back at any time.
+  logic [63:0][6:0] current_states;
+
+  assign ahead_way = current_set;
+  assign current_states = current_set ? cache_bits[895:448] : cache_bits[447:0];
+
+  assign ahead0_hit = set_valid[current_set] && set_grp[current_set] == ahead0_grp;
+  assign ahead0_slot = {row_of(ahead0_grp, ahead0_ctx), ahead0_ctx[2:0]};
+  assign ahead1_hit = set_valid[current_set] && set_grp[current_set] == ahead1_grp;
+  assign ahead1_slot = {row_of(ahead1_grp, ahead1_ctx), ahead1_ctx[2:0]};
+
+  // An AND-OR select maps to less area here than an indexed part-select.
+  always_comb begin
+    ahead0_state = '0;
+    ahead1_state = '0;
+    for (int slot = 0; slot < 64; slot++) begin
+      ahead0_state |= {7{ahead0_slot == 6'(slot)}} & current_states[slot];
+      ahead1_state |= {7{ahead1_slot == 6'(slot)}} & current_states[slot];
+    end
+  end
 
   // WANTED GROUP
   logic demand;

@@ -178,6 +178,14 @@ module galah_cabac
   logic [2:0] bin_req_grp;
   logic bin_rsp_valid;
   logic [1:0] bin_rsp_bins;
+  logic bin_next0_valid;
+  logic [1:0] bin_next0_kind;
+  logic [9:0] bin_next0_ctx;
+  logic [2:0] bin_next0_grp;
+  logic bin_next1_valid;
+  logic [1:0] bin_next1_kind;
+  logic [9:0] bin_next1_ctx;
+  logic [2:0] bin_next1_grp;
   logic grp_hint_valid;
   logic [2:0] grp_hint_id;
   logic top_ce;
@@ -237,6 +245,14 @@ module galah_cabac
     .bin_req_grp     (bin_req_grp),
     .bin_rsp_valid   (bin_rsp_valid),
     .bin_rsp_bins    (bin_rsp_bins),
+    .bin_next0_valid (bin_next0_valid),
+    .bin_next0_kind  (bin_next0_kind),
+    .bin_next0_ctx   (bin_next0_ctx),
+    .bin_next0_grp   (bin_next0_grp),
+    .bin_next1_valid (bin_next1_valid),
+    .bin_next1_kind  (bin_next1_kind),
+    .bin_next1_ctx   (bin_next1_ctx),
+    .bin_next1_grp   (bin_next1_grp),
     .grp_hint_valid  (grp_hint_valid),
     .grp_hint_id     (grp_hint_id),
     .top_ce          (top_ce),
@@ -268,6 +284,17 @@ module galah_cabac
   logic look_way;
   logic [5:0] look_slot;
   logic [6:0] look_state;
+  logic [2:0] ahead0_grp;
+  logic [9:0] ahead0_ctx;
+  logic ahead0_hit;
+  logic [5:0] ahead0_slot;
+  logic [6:0] ahead0_state;
+  logic [2:0] ahead1_grp;
+  logic [9:0] ahead1_ctx;
+  logic ahead1_hit;
+  logic [5:0] ahead1_slot;
+  logic [6:0] ahead1_state;
+  logic ahead_way;
   logic upd_valid;
   logic upd_way;
   logic [5:0] upd_slot;
@@ -306,6 +333,14 @@ module galah_cabac
     .bin_req_grp   (bin_req_grp),
     .bin_rsp_valid (bin_rsp_valid),
     .bin_rsp_bins  (bin_rsp_bins),
+    .bin_next0_valid(bin_next0_valid),
+    .bin_next0_kind(bin_next0_kind),
+    .bin_next0_ctx (bin_next0_ctx),
+    .bin_next0_grp (bin_next0_grp),
+    .bin_next1_valid(bin_next1_valid),
+    .bin_next1_kind(bin_next1_kind),
+    .bin_next1_ctx (bin_next1_ctx),
+    .bin_next1_grp (bin_next1_grp),
     .sd_bits       (sd_bits),
     .sd_count      (sd_count),
     .sd_end        (sd_end),
@@ -317,6 +352,17 @@ module galah_cabac
     .look_way      (look_way),
     .look_slot     (look_slot),
     .look_state    (look_state),
+    .ahead0_grp    (ahead0_grp),
+    .ahead0_ctx    (ahead0_ctx),
+    .ahead0_hit    (ahead0_hit),
+    .ahead0_slot   (ahead0_slot),
+    .ahead0_state  (ahead0_state),
+    .ahead1_grp    (ahead1_grp),
+    .ahead1_ctx    (ahead1_ctx),
+    .ahead1_hit    (ahead1_hit),
+    .ahead1_slot   (ahead1_slot),
+    .ahead1_state  (ahead1_state),
+    .ahead_way     (ahead_way),
     .upd_valid     (upd_valid),
     .upd_way       (upd_way),
     .upd_slot      (upd_slot),
@@ -342,6 +388,17 @@ module galah_cabac
     .look_way       (look_way),
     .look_slot      (look_slot),
     .look_state     (look_state),
+    .ahead0_grp     (ahead0_grp),
+    .ahead0_ctx     (ahead0_ctx),
+    .ahead0_hit     (ahead0_hit),
+    .ahead0_slot    (ahead0_slot),
+    .ahead0_state   (ahead0_state),
+    .ahead1_grp     (ahead1_grp),
+    .ahead1_ctx     (ahead1_ctx),
+    .ahead1_hit     (ahead1_hit),
+    .ahead1_slot    (ahead1_slot),
+    .ahead1_state   (ahead1_state),
+    .ahead_way      (ahead_way),
     .upd_valid      (upd_valid),
     .upd_way        (upd_way),
     .upd_slot       (upd_slot),

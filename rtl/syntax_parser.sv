@@ -46,6 +46,14 @@ module syntax_parser
   output logic [2:0] bin_req_grp,
   input  logic bin_rsp_valid,
   input  logic [1:0] bin_rsp_bins,
+  output logic bin_next0_valid,           // request after the bin in flight if it is 0
+  output logic [1:0] bin_next0_kind,
+  output logic [9:0] bin_next0_ctx,
+  output logic [2:0] bin_next0_grp,
+  output logic bin_next1_valid,           // request after the bin in flight if it is 1
+  output logic [1:0] bin_next1_kind,
+  output logic [9:0] bin_next1_ctx,
+  output logic [2:0] bin_next1_grp,
   output logic grp_hint_valid,
   output logic [2:0] grp_hint_id,
 
@@ -536,6 +544,17 @@ module syntax_parser
   assign bin_req_kind = r_now.kind;
   assign bin_req_ctx = r_now.ctx;
   assign bin_req_grp = r_now.grp;
+
+  // Both next requests go to the engine straight from their registers.
+  assign bin_next0_valid = r0_q.valid;
+  assign bin_next0_kind = r0_q.kind;
+  assign bin_next0_ctx = r0_q.ctx;
+  assign bin_next0_grp = r0_q.grp;
+  assign bin_next1_valid = r1_q.valid;
+  assign bin_next1_kind = r1_q.kind;
+  assign bin_next1_ctx = r1_q.ctx;
+  assign bin_next1_grp = r1_q.grp;
+
   assign accept = bin_req_valid && bin_req_ready;
 
   assign decoding = (settled ? p_q.phase : f0_q.phase) >= PH_INITWAIT && (settled ? p_q.phase : f0_q.phase) <= PH_PCMINIT;

@@ -10,6 +10,8 @@ module galah_cabac_tb;
   localparam int FAB_PULSE_CYCLES = 6;
   localparam int QUIET_CYCLES = 400;            // no extra word may follow the last expected one
   localparam int SILENCE_LIMIT = 40000;         // cycles without an output word
+  localparam int MB_CYCLE_LIMIT = 411;          // sustained cycles per MB
+  localparam int RECON_CYCLE_LIMIT = 200;       // reconstruction cycles per MB of every type
   localparam real FAB_PERIOD_NS = 1.0;
   localparam real FAB_OFFSET_NS = 0.313;
 
@@ -280,7 +282,7 @@ module galah_cabac_tb;
   int status_words = 0;
 
   int measure_start_cycle = -1;
-  int measure_end_cycle = -1;
+  int mb_done_cycle[$];                         // edge of the last sample word of each MB, first stream
   real measure_start_time;
   real measure_end_time;
   int activity_cycle[$];
@@ -374,6 +376,8 @@ module galah_cabac_tb;
 
     if (!status)
       sample_words++;
+    if (!status && !after_phase && sample_words % 128 == 0)
+      mb_done_cycle.push_back(core_cycle);
     if (last && !after_phase)
       pictures_first++;
     if (last && after_phase)
@@ -392,10 +396,8 @@ module galah_cabac_tb;
       first_after_status = index;
       first_after_status_ok = compare_data && data === expected[63:0];
     end
-    if (!after_phase && out_index_first == expected_first.size()) begin
-      measure_end_cycle = core_cycle;
+    if (!after_phase && out_index_first == expected_first.size())
       measure_end_time = $realtime;
-    end
     if (core_cycle - last_output_cycle > longest_silence)
       longest_silence = core_cycle - last_output_cycle;
     last_output_cycle = core_cycle;
@@ -641,6 +643,14 @@ module galah_cabac_tb;
 
   // END OF RUN
 
+  // Mean cycles per MB from the last word of MB first + skip - 1 to that of MB first + count - 1, so that
+  // the first MBs, which fill the pipeline, are left out.
+  function automatic real steady_cycles_per_mb(int first, int count, int skip);
+    if (skip < 1 || skip >= count || first + count > mb_done_cycle.size())
+      return -1.0;
+    return real'(mb_done_cycle[first + count - 1] - mb_done_cycle[first + skip - 1]) / (count - skip);
+  endfunction
+
   // A sub-case of the review case runs from its first MB to the next sub-case's first MB.
   function automatic void review_check(string label, string key, string detail);
     int first;
@@ -667,6 +677,9 @@ module galah_cabac_tb;
     int mbs;
     int window;
     int cycles_per_mb;
+    int first_mb;
+    int steady_mb;
+    real steady_rate;
     logic [31:0] engine_busy;
     logic [31:0] recon_busy;
     string stream;
@@ -698,19 +711,39 @@ module galah_cabac_tb;
       end
       clean = errors == 0;
 
-      // throughput
+      // throughput, in steady state from the output
       if (test_name == "sustained") begin
         mbs = info_first.exists("mbs") ? info_first["mbs"] : 0;
-        if (mbs <= 0 || measure_start_cycle < 0)
-          fail("sustained measurement has no MB count or no start word");
+        steady_mb = info_first.exists("steady_from_mb") ? info_first["steady_from_mb"] : 0;
+        steady_rate = steady_cycles_per_mb(0, mbs, steady_mb);
+        if (steady_rate < 0.0 || measure_start_cycle < 0)
+          fail("sustained measurement has no MB count, no steady_from_mb or no start word");
         else begin
-          cycles_per_mb = (measure_end_cycle - measure_start_cycle + mbs - 1) / mbs;
-          $display("sustained: %0d cycles from input word %0d to the last output word, %0d MBs",
-                   measure_end_cycle - measure_start_cycle, measure_word, mbs);
+          cycles_per_mb = int'($ceil(steady_rate));
+          $display("sustained: %0d cycles from the last word of MB %0d to that of MB %0d, %.1f cycles per MB",
+                   mb_done_cycle[mbs - 1] - mb_done_cycle[steady_mb - 1], steady_mb - 1, mbs - 1, steady_rate);
           $display("FIGURE cycles_per_mb %0d", cycles_per_mb);
           $display("FIGURE sustained_from_ns %0d", int'(measure_start_time));
           $display("FIGURE sustained_to_ns %0d", int'(measure_end_time));
-          note_check("R3", cycles_per_mb <= 411, $sformatf("sustained stream at %0d cycles per MB", cycles_per_mb));
+          note_check("R3", cycles_per_mb <= MB_CYCLE_LIMIT,
+                     $sformatf("sustained stream at %0d cycles per MB", cycles_per_mb));
+        end
+      end
+
+      // reconstruction time of 8x8 I_NxN MBs without residual, with the ports never stalled
+      if (info_first.exists("recon_8x8_first_mb") && in_gap_percent == 0 && out_stall_percent == 0) begin
+        first_mb = info_first["recon_8x8_first_mb"];
+        mbs = info_first.exists("recon_8x8_mbs") ? info_first["recon_8x8_mbs"] : 0;
+        steady_mb = info_first.exists("recon_8x8_steady_from") ? info_first["recon_8x8_steady_from"] : 0;
+        steady_rate = steady_cycles_per_mb(first_mb, mbs, steady_mb);
+        if (steady_rate < 0.0)
+          fail("8x8 reconstruction measurement has no MB count or no steady start");
+        else begin
+          $display("recon 8x8: %0d cycles from the last word of MB %0d to that of MB %0d, %.1f cycles per MB",
+                   mb_done_cycle[first_mb + mbs - 1] - mb_done_cycle[first_mb + steady_mb - 1],
+                   first_mb + steady_mb - 1, first_mb + mbs - 1, steady_rate);
+          note_check("R3", steady_rate <= RECON_CYCLE_LIMIT,
+                     $sformatf("8x8 I_NxN MBs without residual at %.1f reconstruction cycles per MB", steady_rate));
         end
       end
 

@@ -61,6 +61,17 @@ module engine_tb;
   logic        look_way;
   logic [5:0]  look_slot;
   logic [6:0]  look_state;
+  logic [2:0]  ahead0_grp;
+  logic [9:0]  ahead0_ctx;
+  logic        ahead0_hit;
+  logic [5:0]  ahead0_slot;
+  logic [6:0]  ahead0_state;
+  logic [2:0]  ahead1_grp;
+  logic [9:0]  ahead1_ctx;
+  logic        ahead1_hit;
+  logic [5:0]  ahead1_slot;
+  logic [6:0]  ahead1_state;
+  logic        ahead_way;
   logic        upd_valid;
   logic        upd_way;
   logic [5:0]  upd_slot;
@@ -93,6 +104,14 @@ module engine_tb;
     .bin_req_grp(bin_req_grp),
     .bin_rsp_valid(bin_rsp_valid),
     .bin_rsp_bins(bin_rsp_bins),
+    .bin_next0_valid(1'b0),
+    .bin_next0_kind(2'd0),
+    .bin_next0_ctx(10'd0),
+    .bin_next0_grp(3'd0),
+    .bin_next1_valid(1'b0),
+    .bin_next1_kind(2'd0),
+    .bin_next1_ctx(10'd0),
+    .bin_next1_grp(3'd0),
     .sd_bits(sd_bits),
     .sd_count(sd_count),
     .sd_end(sd_end),
@@ -104,6 +123,17 @@ module engine_tb;
     .look_way(look_way),
     .look_slot(look_slot),
     .look_state(look_state),
+    .ahead0_grp(ahead0_grp),
+    .ahead0_ctx(ahead0_ctx),
+    .ahead0_hit(ahead0_hit),
+    .ahead0_slot(ahead0_slot),
+    .ahead0_state(ahead0_state),
+    .ahead1_grp(ahead1_grp),
+    .ahead1_ctx(ahead1_ctx),
+    .ahead1_hit(ahead1_hit),
+    .ahead1_slot(ahead1_slot),
+    .ahead1_state(ahead1_state),
+    .ahead_way(ahead_way),
     .upd_valid(upd_valid),
     .upd_way(upd_way),
     .upd_slot(upd_slot),
@@ -129,6 +159,17 @@ module engine_tb;
     .look_way(look_way),
     .look_slot(look_slot),
     .look_state(look_state),
+    .ahead0_grp(ahead0_grp),
+    .ahead0_ctx(ahead0_ctx),
+    .ahead0_hit(ahead0_hit),
+    .ahead0_slot(ahead0_slot),
+    .ahead0_state(ahead0_state),
+    .ahead1_grp(ahead1_grp),
+    .ahead1_ctx(ahead1_ctx),
+    .ahead1_hit(ahead1_hit),
+    .ahead1_slot(ahead1_slot),
+    .ahead1_state(ahead1_state),
+    .ahead_way(ahead_way),
     .upd_valid(upd_valid),
     .upd_way(upd_way),
     .upd_slot(upd_slot),

@@ -1,7 +1,7 @@
 ROOT := $(abspath ../../..)
 BUILD := $(ROOT)/build/predict
 VERILATOR := verilator --binary --timing --timescale 1ns/100ps -j 2 --build-jobs 2 -Wno-fatal -Wno-lint -Wno-style
-CASES := mixed8 mixed10 depths nxn4 nxn8 large conceal pcm narrow wide
+CASES := mixed8 mixed10 depths nxn4 nxn8 nxn8_uncoded large conceal pcm narrow wide
 # Each pacing is the percentage of cycles with a residual offered and with the output ready.
 PACINGS := 100:100 60:100 100:50 70:35
 

@@ -8,6 +8,7 @@ module predict_tb;
   localparam int ERROR_LIMIT = 10;
   localparam int SILENCE_LIMIT = 4000;
   localparam int CYCLE_BUDGET = 200;
+  localparam int STEADY_FROM = 4;       // MBs left out of the steady-state mean
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -193,6 +194,7 @@ module predict_tb;
   int  worst [5] = '{0, 0, 0, 0, 0};
   int  worst_mb [5] = '{-1, -1, -1, -1, -1};
   int  silent = 0;
+  int  done_cycle [$];                  // cycle of the last word of each MB
   logic [64:0] want;
 
   function automatic string place(int index);
@@ -245,6 +247,7 @@ module predict_tb;
             worst_mb[kind] = received / 128;
           end
           last_word_cycle = cycle;
+          done_cycle.push_back(cycle);
         end
         received = received + 1;
       end
@@ -259,6 +262,8 @@ module predict_tb;
     bit    full_rate;
     int    seed;
     int    reset_at;
+    bit    one_class;
+    real   steady;
 
     names = '{"I_NxN 4x4", "I_NxN 8x8", "I_16x16", "I_PCM", "concealed"};
     if (!$value$plusargs("case=%s", case_dir)) begin
@@ -303,6 +308,7 @@ module predict_tb;
       received = 0;
       busy_cycles = 0;
       last_word_cycle = cycle;
+      done_cycle.delete();
       full_rate = 1'b0;
       @(negedge clk);
       source_on = 1'b1;
@@ -333,6 +339,21 @@ module predict_tb;
         $display("cycles per mb, %s: worst %0d at mb %0d", names[k], worst[k], worst_mb[k]);
       end
     end
+
+    // steady-state mean of a case with one kind of MB
+    one_class = 1'b1;
+    foreach (classes[n]) begin
+      if (classes[n] != classes[0]) begin
+        one_class = 1'b0;
+      end
+    end
+    steady = -1.0;
+    if (full_rate && one_class && mb_count > STEADY_FROM && done_cycle.size() == mb_count) begin
+      steady = real'(done_cycle[mb_count - 1] - done_cycle[STEADY_FROM - 1]) / (mb_count - STEADY_FROM);
+      $display("steady state, %s: %.1f cycles per mb over mbs %0d to %0d", names[classes[0]], steady,
+               STEADY_FROM, mb_count - 1);
+    end
+
     // Four and eight lanes must hold the plan's budget; two lanes halve the rate by design.
     if (full_rate && LANES >= 4) begin
       for (int k = 0; k < 5; k++) begin
@@ -340,6 +361,11 @@ module predict_tb;
           $display("ERROR %s takes %0d cycles per mb, over %0d", names[k], worst[k], CYCLE_BUDGET);
           errors = errors + 1;
         end
+      end
+      if (steady > CYCLE_BUDGET) begin
+        $display("ERROR %s takes %.1f cycles per mb in steady state, over %0d", names[classes[0]], steady,
+                 CYCLE_BUDGET);
+        errors = errors + 1;
       end
     end
     if (errors == 0) begin

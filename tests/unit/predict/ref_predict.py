@@ -508,6 +508,8 @@ def residual_words(rng, kind, depth_luma, depth_chroma, spread):
             words.append([0, 0, 0, 0])
         elif kind == I_PCM:
             words.append([rng.randrange(1 << depth) for _ in range(4)])
+        elif spread == 0:
+            words.append([0, 0, 0, 0])
         elif rng.random() < 0.3:
             words.append([0, 0, 0, 0])
         else:
@@ -523,7 +525,7 @@ def word_hex(samples):
     return f"{value:016x}"
 
 
-def generate(path, seed, pictures, depths, weights, spread):
+def generate(path, seed, pictures, depths, weights, spread, whole_slices):
     rng = random.Random(seed)
     os.makedirs(path, exist_ok=True)
     mb_lines = []
@@ -532,7 +534,10 @@ def generate(path, seed, pictures, depths, weights, spread):
     for width, height in pictures:
         picture = Picture(width, height)
         count = width * height
-        starts = sorted({0} | {rng.randrange(count) for _ in range(rng.randrange(3))})
+        if whole_slices:
+            starts = [0]
+        else:
+            starts = sorted({0} | {rng.randrange(count) for _ in range(rng.randrange(3))})
         for address in range(count):
             x, y = address % width, address // width
             slice_first = max(s for s in starts if s <= address)
@@ -557,18 +562,22 @@ def generate(path, seed, pictures, depths, weights, spread):
         out.write("\n".join(exp_lines) + "\n")
 
 
+# Spread 0 gives zero residual words, as a coded_block_pattern of 0 does. Whole slices put each picture
+# in one slice; otherwise up to two more slices start at random MBs.
 CASES = {
-    # name: seed, pictures, (luma depth, chroma depth), kind weights (4x4, 8x8, 16x16, PCM, concealed), spread
-    "mixed8": (1, [(5, 4), (3, 3)], (8, 8), [3, 3, 3, 1, 1], 20),
-    "mixed10": (2, [(4, 5), (6, 2)], (10, 10), [3, 3, 3, 1, 1], 40),
-    "depths": (3, [(4, 3), (2, 4)], (10, 8), [3, 3, 3, 1, 1], 30),
-    "nxn4": (4, [(6, 4)], (9, 10), [1, 0, 0, 0, 0], 10),
-    "nxn8": (5, [(6, 4)], (8, 9), [0, 1, 0, 0, 0], 10),
-    "large": (6, [(8, 6)], (10, 10), [0, 0, 1, 0, 0], 10),
-    "conceal": (7, [(4, 3), (1, 3)], (8, 10), [1, 0, 1, 0, 3], 10),
-    "pcm": (8, [(3, 2)], (10, 9), [1, 0, 0, 2, 0], 10),
-    "narrow": (9, [(1, 5), (2, 3)], (10, 10), [3, 3, 3, 1, 1], 10),
-    "wide": (10, [(240, 2)], (10, 10), [3, 3, 3, 1, 1], 10),
+    # name: seed, pictures, (luma depth, chroma depth), kind weights (4x4, 8x8, 16x16, PCM, concealed), spread,
+    # whole slices
+    "mixed8": (1, [(5, 4), (3, 3)], (8, 8), [3, 3, 3, 1, 1], 20, False),
+    "mixed10": (2, [(4, 5), (6, 2)], (10, 10), [3, 3, 3, 1, 1], 40, False),
+    "depths": (3, [(4, 3), (2, 4)], (10, 8), [3, 3, 3, 1, 1], 30, False),
+    "nxn4": (4, [(6, 4)], (9, 10), [1, 0, 0, 0, 0], 10, False),
+    "nxn8": (5, [(6, 4)], (8, 9), [0, 1, 0, 0, 0], 10, False),
+    "nxn8_uncoded": (11, [(20, 2), (20, 2)], (8, 8), [0, 1, 0, 0, 0], 0, True),
+    "large": (6, [(8, 6)], (10, 10), [0, 0, 1, 0, 0], 10, False),
+    "conceal": (7, [(4, 3), (1, 3)], (8, 10), [1, 0, 1, 0, 3], 10, False),
+    "pcm": (8, [(3, 2)], (10, 9), [1, 0, 0, 2, 0], 10, False),
+    "narrow": (9, [(1, 5), (2, 3)], (10, 10), [3, 3, 3, 1, 1], 10, False),
+    "wide": (10, [(240, 2)], (10, 10), [3, 3, 3, 1, 1], 10, False),
 }
 
 
@@ -578,8 +587,7 @@ def main():
     parser.add_argument("names", nargs="*", help="cases to write, all when none")
     arguments = parser.parse_args()
     for name in arguments.names or CASES:
-        seed, pictures, depths, weights, spread = CASES[name]
-        generate(os.path.join(arguments.out, name), seed, pictures, depths, weights, spread)
+        generate(os.path.join(arguments.out, name), *CASES[name])
     missing = []
     for size, modes in (("4x4", range(9)), ("8x8", range(9)), ("16x16", range(4)), ("chroma", range(4))):
         used = collections.Counter()

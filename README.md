@@ -142,8 +142,10 @@ peaks at the clock buffer of `u_coef_buf1` and the VSS drop at a rail end east o
 - AC coefficient levels are held in 16 bits and saturate beyond them (status bit 20). The standard
   allows larger AC levels only with scaling weights far below flat at QP'Y below 6. The DC levels of
   Intra 16x16 and chroma are kept at 18 bits.
-- A decision on a new context costs the engine two cycles, so the sustained figure (370 cycles per MB)
-  has about 10% margin. The plan's look-ahead second bin is not built.
+- A decision on a new context costs the engine two cycles unless the decision before it was looked up
+  too, so runs of decisions that each change context take 1.5 cycles a bin. The sustained stream, with
+  an encoder's statistics at 208.9 bits and 1.11 bins a bit, takes 358 cycles per MB against 411. The
+  plan's look-ahead second bin is not built.
 - The design counts about 84,000 cells against the plan's 50,000; the context cache, the residual path
   and the MB record registers are each about twice their estimates.
 - The power virus keeps reconstruction 41% busy and the engine 61% busy; reconstruction cannot be kept
