@@ -180,35 +180,35 @@ the command line to write the views of another run.
    * - routed database
      - ``galah_cabac.odb``
      - copy of the flow's ``6_final.odb``
-     - eco-19
+     - eco-20
    * - layout
      - ``galah_cabac.gds``
      - copy of the flow's ``6_final.gds``
-     - eco-19
+     - eco-20
    * - abstract
      - ``galah_cabac.lef``
      - ``write_abstract_lef``, supply ports on the M9 straps
-     - eco-19
+     - eco-20
    * - timing model, slow
      - ``galah_cabac_slow.lib``
      - ``write_timing_model``, SS libraries only
-     - eco-19
+     - eco-20
    * - timing model, fast
      - ``galah_cabac_fast.lib``
      - ``write_timing_model``, FF libraries only
-     - eco-19
+     - eco-20
    * - netlist
      - ``galah_cabac.v``
      - ``write_verilog``, without taps, fillers and decaps
-     - eco-19
+     - eco-20
    * - parasitics
      - ``galah_cabac.spef``
      - OpenRCX with the platform's rules
-     - eco-19
+     - eco-20
    * - constraints, each mode at each corner
      - ``galah_cabac_MODE_CORNER.sdc`` (``func`` and ``shift``, ``slow`` and ``fast``)
      - ``flow/sdc_view.tcl`` from the mode's SDC (see SDC views)
-     - eco-19
+     - eco-20
 
 .. list-table:: Corners
    :header-rows: 1
@@ -373,7 +373,7 @@ phase at 100 MHz, and the reset pins drive the reset nets directly. Every macro'
 low in this mode.
 
 - There are 16 chains, from ``scan_in[k]`` on the south edge to ``scan_out[k]`` on the north edge. Their
-  lengths differ by one flop at most (846 to 847 in eco-19), and the stitching writes them to
+  lengths differ by one flop at most (846 to 847 in release 1.2), and the stitching writes them to
   ``scan_chains.rpt`` of each run.
 - The scan flops (``SDFHx1``) have only an inverted output, so a chain of an odd number of flops returns
   its pattern inverted.
@@ -405,7 +405,8 @@ pin to the first stage and from the last stage to the east pin after 30 ps of un
 Known limits
 ------------
 
-- Hold at FF has 5.2 ps of margin inside the block, on a scan path of the DMA pipeline.
+- Hold at FF has 8.0 ps of margin inside the block (run signoff-16), on a scan path in the inverse
+  transform.
 - The IR figures count the specification's macro analysis powers on top of the macros' Liberty power
   (see IR budget), which is the more demanding reading.
 - The macros are the kit's ``fakeram`` and ``fakeregfile`` models. They have typical-corner Liberty only and
@@ -414,5 +415,4 @@ Known limits
 - The timing models hold functional mode only and leave out every path inside the block. Flat timing
   of the top through the block needs the netlist and the SPEF.
 - One SPEF serves both corners, because the kit has one set of extraction rules.
-- The SDC views hold the port delays of one corner each, and have been checked on a synthesized netlist
-  and a clock-tree database only, not on the final database with its extracted SPEF.
+- The SDC views hold the port delays of one corner each.

@@ -119,6 +119,10 @@ makes a valid depend on the ready of the same port. Every input is registered at
 carry one word a cycle. Every output comes from a register; ``in_ready`` and ``out_valid`` pass through
 one AND gate with the synchronized reset after it.
 
+Once ``out_valid`` is high it stays high, and ``out_data``, ``out_last`` and ``out_status`` hold, until
+the word is taken. The stream source may change or withdraw a word that has not been taken, since only
+a transfer counts.
+
 In functional mode ``scan_en`` and ``scan_mode`` are low and ``scan_in`` is ignored.
 
 Clocks and resets
@@ -256,7 +260,8 @@ out.
 
 A slice packet is skipped, with status bit 18 and no MB consumed, when ``first_mb`` is not below
 ``end_mb``, ``end_mb`` exceeds the picture's MB count, a QP or offset is out of range, a reserved flag bit is
-set, the marker is wrong, or the payload is shorter than the fields.
+set, the marker is wrong, or the payload is shorter than the fields. Before a valid picture
+configuration has been taken a slice packet sets bit 22 alone, and its fields are not checked.
 
 Packet order
 ~~~~~~~~~~~~
@@ -270,15 +275,17 @@ to the MBs of later slice packets.
 A picture configuration whose sizes or depths are out of range, or whose payload is not 4 bytes, sets
 status bit 21 and leaves the configuration as it was. A table load that is not 2,048 bytes long, and a
 scaling list packet that is not 112 bytes long or holds a zero weight, set status bit 23. The table is
-written word by word as the packet arrives, and a complete load sets ``table_valid``. A faulty
-scaling list packet leaves the lists as they were.
+written one macro word of four contexts at a time as the packet arrives, and a complete load sets
+``table_valid``. The bytes of a last incomplete word are not written, nor are bytes beyond the 2,048th.
+A faulty scaling list packet leaves the lists as they were.
 
-A control packet whose payload is cut short by a start code (status bit 17) acts as follows:
+A control packet whose payload is cut short by a start code or an emulation-prevention error (status
+bit 17) acts as follows:
 
 - a picture configuration is not applied and sets no bit 21, but still completes the picture;
 - a scaling list packet leaves the lists as they were and also sets bit 23;
 - a table load keeps the words written before the cut, sets bit 23 and clears ``table_valid``;
-- a status request is answered with a status word.
+- a status request is answered with a status word, which already carries that bit 17.
 
 Only a status request whose one payload byte is exactly 0x01 asks for the activity word.
 
@@ -290,7 +297,8 @@ the complement of the type, sets status bit 16. The block then searches word by 
 whose upper three bytes are 00 00 01 and takes it as H0; after a bad H1 the search starts at that H1
 word. The same search follows a core reset, without an error bit.
 
-Inside a payload, 00 00 03 followed by a byte above 0x03 is also an emulation-prevention error.
+Inside a payload, 00 00 03 followed by a byte above 0x03 is also an emulation-prevention error. At
+such an error the second zero of the sequence is the payload's last good byte.
 
 A word whose upper three bytes are 00 00 01 inside a payload ends that packet early with status bit 17
 and is taken as the next H0. This catches a length that is too long, or lost words. A slice cut short
@@ -337,13 +345,15 @@ Levels and arithmetic
 The coefficient buffer holds 16 bits a level. An AC level outside -32,768 to 32,767 is saturated and
 sets status bit 20, and decoding goes on. The Intra 16x16 luma DC levels and the chroma DC levels are
 held at 18 bits, which covers the standard's range of -2\ :sup:`17` to 2\ :sup:`17` - 1 at 10 bits, and
-are saturated only outside it. The standard allows an AC level beyond 16 bits only with scaling
-weights well below flat at QP'Y below 6; such a stream is decoded with the saturated level.
+are saturated only outside it, which also sets bit 20. The standard allows an AC level beyond 16 bits
+only with scaling weights well below flat at QP'Y below 6; such a stream is decoded with the saturated
+level.
 
 Reconstruction is exact for every stream whose intermediate values stay within the standard's ranges.
 
-I_PCM MBs are supported. QP'Y, QP'Cb and QP'Cr follow the standard, with ``mb_qp_delta`` wrapping as the
-standard states, and the 4:2:2 chroma DC using QP'C + 3.
+I_PCM MBs are supported. An I_PCM MB is complete once the engine has read the nine bits after its
+samples, and is otherwise concealed. QP'Y, QP'Cb and QP'Cr follow the standard, with ``mb_qp_delta``
+wrapping as the standard states, and the 4:2:2 chroma DC using QP'C + 3.
 
 Output words
 ------------
@@ -386,7 +396,7 @@ A status request is answered by one word with ``out_status`` high and ``out_last
    * - 10
      - a BIST has completed since reset
    * - 11
-     - ``table_valid``: a complete table load since reset and since the last BIST
+     - ``table_valid``: the last table load was complete, and no reset or BIST has followed it
    * - 12
      - a valid picture configuration has been taken since reset
    * - 15:13
@@ -420,12 +430,14 @@ A status request is answered by one word with ``out_status`` high and ``out_last
    * - 63:48
      - MBs concealed since the last status word, saturating at 65,535
 
-Bits 23:16 and 63:48 are cleared when the status word is sent.
+Bits 43:24 are 0 until a valid picture configuration has been taken. Bits 23:16 and 63:48 are cleared
+when the status word is sent.
 
 The activity word, asked for with payload byte 0x01, holds in bits 31:0 the cycles in which the
-arithmetic decoder decoded a bin or a bypass pair or ran its initialization, and in bits 63:32 the
+arithmetic decoder decoded a bin or a bypass pair or ran an initialization, and in bits 63:32 the
 cycles in which reconstruction took a residual word, both counted since the last activity word and
-saturating. Both counts clear when the word is sent.
+saturating. The initializations count about 258 cycles for each slice, and one cycle for each restart
+of the engine after an I_PCM MB. Both counts clear when the word is sent.
 
 Memories and shared resources
 -----------------------------
@@ -483,8 +495,10 @@ Where two requests can meet on one resource, the outcome is as follows.
   and the write of a column follows the last read of the old word, so a read never sees a half-updated
   column.
 - BIST against decoding: a BIST packet waits until the output is empty and completes an unfinished
-  picture first. During BIST the input port takes no further packet until BIST ends. BIST leaves every
-  macro all zero and clears ``table_valid``, so the host must reload the context table afterwards.
+  picture first. During BIST no further packet acts until BIST ends. The input takes up to five words
+  of the next packet into its buffer. BIST leaves every macro all zero and clears ``table_valid``, so
+  the host must reload the context table afterwards. It keeps the picture configuration and the
+  scaling lists.
 - Table and scaling list loads against slices in flight: both wait until the output is empty, so the
   MBs in reconstruction keep the lists they were parsed with. Each MB carries its own QP'Y, QP'Cb, QP'Cr
   and transform size.
@@ -494,5 +508,7 @@ Where two requests can meet on one resource, the outcome is as follows.
 Throughput
 ----------
 
-The block decodes one context-coded bin or two bypass bins a cycle and reconstructs four samples a
-cycle. A 2160p60 4:2:2 stream at 400 Mbit/s needs on average at most 411 cycles per MB at 800 MHz.
+The block decodes two bypass bins a cycle, and a context-coded bin in one cycle when its context is
+held or was looked up ahead, else in two. A run of decisions that each change context takes 1.5 cycles
+a bin. It reconstructs four samples a cycle. A 2160p60 4:2:2 stream at 400 Mbit/s needs on average at
+most 411 cycles per MB at 800 MHz.
