@@ -92,8 +92,10 @@ module residual_tb;
   endtask
 
   // PARSER SIDE
-  // Each buffer word is written when its MB is presented. Any write access
-  // leaves the macro's read register with other data, as a real write would.
+  // Each buffer word is written when its MB is presented. A buffer's read word is good only in the
+  // cycle after a read of that buffer, as on the macro. In any other cycle it is X laid over the last
+  // word turned one place in a twisted ring, so that Verilator, which makes the X a constant, also
+  // sees a wrong word.
   logic [63:0] coef_buffer [2][128];
   logic [63:0] read_q [2];
   int          buffer_mb [2];
@@ -106,6 +108,9 @@ module residual_tb;
   assign cbr_data = read_q[cbr_sel];
 
   always @(posedge clk) begin
+    for (int b = 0; b < 2; b++)
+      read_q[b] <= {read_q[b][62:0], ~read_q[b][63]} ^ {64{1'bx}};
+
     if (rst && mb_valid && mb_ready)
       fail("MB accepted during reset");
 
@@ -118,7 +123,6 @@ module residual_tb;
       if (mbs > 0) begin
         for (int w = 0; w < 128; w++)
           coef_buffer[0][w] <= buffer_mem[w];
-        read_q[0] <= {$urandom, $urandom};
         buffer_mb[0] = 0;
         buffer_free[0] = 1'b0;
         mb_valid <= 1'b1;
@@ -160,7 +164,6 @@ module residual_tb;
         end else if (buffer_free[next_mb % 2]) begin
           for (int w = 0; w < 128; w++)
             coef_buffer[next_mb % 2][w] <= buffer_mem[next_mb * 128 + w];
-          read_q[next_mb % 2] <= {$urandom, $urandom};
           buffer_mb[next_mb % 2] = next_mb;
           buffer_free[next_mb % 2] = 1'b0;
           mb_valid <= 1'b1;
