@@ -154,7 +154,7 @@ peaks at the clock buffer of `u_coef_buf1` and the VSS drop at a rail end east o
   four macro faults instead.
 - One mutant survives the bench: `want_cached` stuck at 1 in `context_store`, which drops a group
   hint that has to wait for a free cache set. No bench run fills from such a hint, so the mutant
-  changes no output word and no cycle (370 cycles per MB in both). The hint waits behind the fill of
+  changes no output word and no cycle (358 cycles per MB in both). The hint waits behind the fill of
   an earlier guess (the 4x4 luma group before `transform_size_8x8_flag` or an I_16x16 `mb_type` is
   known) and, while the input keeps up with the decoder, ends in a miss on the same group. The engine
   unit bench reaches the case and fails on the mutant. The same wait is a weakness: a corrected hint
