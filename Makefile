@@ -40,7 +40,7 @@ ROUTE_INPUTS = $(HASHES)/grt flow/config.mk flow/route.mk flow/detail_route_star
 ECO_INPUTS = $(HASHES)/route flow/config.mk flow/route.mk flow/eco.tcl flow/eco_common.tcl flow/eco_end.tcl \
 	flow/eco_extract.tcl flow/shift_hold.tcl flow/corner_slack.tcl
 FINAL_INPUTS = $(HASHES)/eco flow/config.mk flow/final.mk flow/final_start.tcl flow/final_end.tcl \
-	flow/corner_slack.tcl
+	flow/corner_slack.tcl flow/setup_swaps.tcl flow/eco_common.tcl
 
 .PHONY: all synth floorplan place cts grt route eco final views check-floorplan check-floorplan-bad bumps timing-place ir-estimate FORCE
 all: final views
@@ -142,7 +142,16 @@ eco: $(RESULTS)/5_route.odb
 $(HASHES)/final: $(RESULTS)/5_route.odb FORCE
 	$(call content-hash,$(FINAL_INPUTS))
 
+# The final stage first chooses threshold swaps for setup on the ECO's routed extraction
+# (flow/setup_swaps.tcl), which its report step applies (flow/final_start.tcl).
 $(RESULTS)/6_final.gds: $(HASHES)/final
+	mkdir -p $(BUILD)/reports/asap7/galah_cabac/$(FLOW_VARIANT)
+	PLATFORM_DIR=$(PLATFORM_DIR) WC_LIBS="$(WC_LIBS)" DATABASE=$(RESULTS)/5_route.odb SDC=$(RESULTS)/5_route.sdc \
+		SPEF=$(BUILD)/objects/asap7/galah_cabac/$(FLOW_VARIANT)/5_4_eco_after.spef \
+		SWAPS=$(BUILD)/objects/asap7/galah_cabac/$(FLOW_VARIANT)/setup_swaps.txt \
+		openroad -no_splash -exit -threads $(NUM_CORES) flow/setup_swaps.tcl \
+		> $(BUILD)/reports/asap7/galah_cabac/$(FLOW_VARIANT)/setup_swaps.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/reports/asap7/galah_cabac/$(FLOW_VARIANT)/setup_swaps.log; exit 1; }
 	$(ORFS) do-finish do-gds
 
 final: $(RESULTS)/6_final.gds

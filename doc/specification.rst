@@ -487,6 +487,11 @@ misses.
   the new and resized cells with every other cell locked, takes the wires off the nets that changed, and
   calls the router once on the whole database with no net held. The stage fails on any marker, unrouted
   net or antenna violation.
+- The final stage repairs setup with threshold swaps alone (5 ps of margin), chosen on the extraction of
+  the ECO's routed database in a session that writes no database, since the resizer's swaps take the
+  wires off their nets there. The routed database then gets the same swaps, which change no footprint,
+  pin or wire, and the stage fails if hold goes negative. A net that the ECO buffers is timed there with
+  no wire load, so its router call can leave a miss (-64.5 ps in eco-21, cleared by 18 swaps).
 
 The shift-mode hold of ``scan_in``, ``scan_out`` and the reset pins is added to the functional SDC in
 every repair (``flow/shift_hold.tcl``). On release 1.1's final database this view read every ``scan_out``
