@@ -5,24 +5,41 @@ block (`galah_cabac`) with ten SRAM macros at 800 MHz. It takes one intra-only s
 32-bit valid/ready port and returns reconstructed 4:2:2 samples, four per word, on a 64-bit
 valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GHz clock.
 
-![routed layout of the final database (eco-20, release 1.2)](runs/layout_route.png)
+![routed layout of the final database of eco-21 with the final stage's threshold swaps](runs/layout_route.png)
 
-This is release 1.2, commit f27094e. From a clean checkout of that commit, with an empty build folder,
-`make signoff SIGNOFF_FLAGS=--record` built every stage to the final GDS in 2 h 35 min (the whole
-target in 3 h 19 min) and gave `SIGNOFF PASS` for `galah_cabac` (run `signoff-16`: 28 checks passed, 6
-not applicable), and every project check of the target passed on the same database: the scan shift
-through all 16 chains, the four-state runs on the RTL and the final netlist, the SLVT share, the
-floorplan and scan check on the placed and the final database, the IR maps with and without the
-grid's hot-spot section, the power comparison with the sustained run and the bad inputs of the own
-checks. `signoff run --release` on that database, with the release bars (nothing may be open), gave
-`SIGNOFF PASS` as well (run `signoff-17`), and `make views` wrote every hand-off view from it (run
-`views-5`). Every stage's database equals, by sha1, the one that was built stage by stage and signed
-off before in a build folder of long standing (runs `base-8`, `eco-20`, `signoff-15`;
-`runs/release_1_2.rst`).
+This commit is a candidate for release 1.3 and is not signed off. Release 1.2 (commit f27094e, runs
+`signoff-16` and `signoff-17`, `runs/release_1_2.rst`) stays the last release that sign-off passed, and
+its figures stand in the last column of the table below. From an empty build folder, `make signoff
+SIGNOFF_FLAGS=--record` built the candidate's every stage to the final GDS (runs `base-9`, `eco-21`) and
+gave `SIGNOFF FAIL` with one failing check, `electrical`, with 27 checks passed and 6 not applicable
+(run `signoff-18`, `runs/base_9.rst`). The failing items are the signal slew of the loads of one net
+that the ECO buffered, described under What is open with their cause. Setup, hold, clocks, IR drop,
+routing, DRC, LVS, gate-level BIST, the RTL comparison, coverage and mutants pass, and so do the
+four-state runs on the RTL and the final netlist.
 
-Release 1.2 keeps release 1.1's RTL, outline, grid and limits, and moves each repair to the stage that
-owns it (`doc/specification.rst`, clock tree and implementation flow; `doc/design_review.rst`, review
-of release 1.1):
+The candidate keeps release 1.2's outline, grid and limits, and changes the RTL against three faults
+reported in release 1.2 (`runs/rtl_faults_1.rst`):
+
+- The residual path took a stalled coefficient word from the buffer macro after its chip enable had
+  gone low, which no document says the macro holds. A register now captures the word in the cycle
+  after its read, and the project's macro models give an unknown read word in every cycle without a
+  selected read, as the kit's models do (every bench run failed on them with release 1.2's RTL).
+- A decision on a new context cost the engine two cycles. The engine now looks up the next request's
+  context for both outcomes in the second cycle of a looked-up decision, so runs that change context
+  take 1.5 cycles a bin. The sustained bench stream now has an encoder's statistics (240 MBs, 208.9
+  bits and 1.11 bins a bit per MB), on which release 1.2's engine took 416 cycles per MB and this one
+  takes 358, against 411.
+- 8x8 I_NxN MBs without residual were reported at 214.9 and 219.8 reconstruction cycles per MB with
+  four and eight lanes. Built from the report's description, they measured 172.4 and 152.9 on release
+  1.2's RTL, and 172.2 with four lanes on this one, under the budget of 200. The bench and the
+  predictor's unit bench now hold them to 200, and the reported figures are listed as not reproduced.
+
+The flow is release 1.2's with one step added to the final stage. It repairs setup with threshold
+swaps alone, chosen on the extraction of the ECO's routed database, since a swap keeps each cell's
+footprint, pins and wires. In `eco-21` a slew buffer that the ECO had timed with no wire load left
+-64.5 ps once routed, and 18 swaps gave +6.4 ps. Release 1.2 kept release 1.1's RTL, outline, grid
+and limits and moved each repair to the stage that owns it (`doc/specification.rst`, clock tree and
+implementation flow; `doc/design_review.rst`, review of release 1.1):
 
 - The tree stage holds every clock leaf to a radius of 30 um, derived from release 1.1's routed
   slews: registers on trunk nets move to a leaf, sibling leaves share their sinks by place, and wider
@@ -43,7 +60,7 @@ of release 1.1):
 - The grid estimate reads sign-off's virus activity and finds the worst point where sign-off does
   (`ir-estimate-1`), and the IR maps share one mV scale, with their difference maps.
 
-Some figures end worse than release 1.1's, all inside their limits:
+Release 1.2 ended some figures worse than release 1.1's, all inside their limits:
 
 - The VSS drop, 1.53% against 1.21%: two large clock drivers share one VSS rail end 9.1 um from its
   stack east of the coefficient buffers (`vss-trace-1`).
@@ -60,46 +77,50 @@ Some figures end worse than release 1.1's, all inside their limits:
 - The global-route stage, 33 minutes against 12 minutes, since it now repairs hold at a 12 ps margin
   (3,714 buffers), where release 1.1's ECO added 1,668.
 
-Release 1.1 (commit 85823b2, runs `signoff-13` and `signoff-14`, `runs/release_1_1.rst`) and release
+Releases 1.2, 1.1 (commit 85823b2, runs `signoff-13` and `signoff-14`, `runs/release_1_1.rst`) and
 1.0 (commit 97a647b, runs `signoff-8` and `signoff-9`, `runs/release_1_0.rst`) stay buildable from
-their commits. Release 1.1's figures stand in the last column of the table below.
+their commits.
 
 ## Targets and results
 
-| target | limit | release 1.2 | run | release 1.1 (`signoff-13`) |
+| target | limit | candidate 1.3 | run | release 1.2 (`signoff-16`) |
 |---|---|---|---|---|
-| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 370 | `signoff-16` (bench `+test=sustained`) | 370 |
-| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 93,470 in the final database | `signoff-16`, own SLVT check | 78,138, 84,474, 91,503 |
-| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-16` | the same |
-| starting utilization | 52% | 52.01% on the floorplan database, with scan flops, taps and macros | `signoff-16` (floorplan script and floorplan check) | the same |
-| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +11.5 ps at SS (func) | `signoff-16` | +7.9 ps |
-| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +8.0 ps at FF, +11.1 ps at SS, +10.6 ps at TT; output hold +13.6 ps at FF (`scan_out[7]`, shift) | `signoff-16` | +7.1 ps at FF, +12.3 ps at SS, +9.2 ps at TT; output hold +38.7 ps |
-| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes; port skew 14.2 ps at SS (50 ps allowed) | `signoff-16` | port skew 7.2 ps |
-| `core_clk` port skew | at most 62.5 ps (func), 500 ps (shift) | 35.9 ps at SS (func), 47.3 ps (shift) | `signoff-16` | 39.7 ps, 43.0 ps |
-| clock slew at TT | at most 60 ps | 35.6 ps, 0 register clock pins over | `signoff-16` | 49.0 ps |
-| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.304 ns at SS | `signoff-16` | 0.316 ns |
-| router markers | 0 | 0 after detailed routing with no bound (seven iterations), and 0 after the ECO's one router call (71, 5, 0) | the route and ECO stages of `signoff-16` | 0, after the ECO's clean-up call (2,021 found and cleared) |
-| sign-off routing, DRC, LVS | pass | routing 0 violations, 0 shorts, 0 opens; DRC no marker in a judged rule (85 of 425 windows); LVS pass | `signoff-16` | the same |
-| static IR drop at virus power | 2.4% per rail | VDD 1.66% (11.7 mV), VSS 1.53% (10.7 mV) | `signoff-16` | VDD 1.72% (12.1 mV), VSS 1.21% (8.5 mV) |
-| power at the virus | virus above the sustained run | 60.40 mW against the sustained run's 58.65 mW (1.030 times), 47.92 mW of the virus's in the macros | `signoff-16`, `make power-sustained` in `signoff-16` | 60.40 mW, 1.030 times |
-| RTL against the final netlist | pass | pass; 7 of 42,494 compare points by 20,000 random cycles, not proved | `signoff-16` | the same |
-| memory BIST on the final netlist | passes | passes (`final/test=bist`) | `signoff-16` gatesim | passes |
-| scan chains | 16, lengths within one flop, shift through each | 16 of 846 to 847 flops, 13,551 scan flops, each shifted in simulation of the final netlist | `make signoff` in `signoff-16` | the same |
-| four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` in `signoff-16` | passes |
-| SLVT share | at most 28% of cells | 4.7% of 93,470 cells | `make signoff` in `signoff-16` | 4.8% of 91,503 |
-| bench coverage | 90% of lines and branches | 98.6% of lines, 98.0% of branches | `signoff-16` | the same |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 (one survivor) | `signoff-16` | the same |
-| ECO stage | adds no clock buffer, holds no net, no clean-up call, about 30 minutes | no clock buffer, no net held, one router call; 38 minutes | `signoff-16` (`make stage-times`) | 130 minutes, every other net held, two clean-up calls |
-| CI run time | about 20 minutes | 638 s on the CI service for commit f27094e | `.ci/run` | 920 s on the CI service |
+| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 358 on the stream with an encoder's statistics (208.9 bits per MB) | `signoff-18` (bench `+test=sustained`) | 370 on the former stream; 416 on this one (`rtl-faults-1`) |
+| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 88,292 after synthesis; sign-off's size check passes | `base-9`, `signoff-18` | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 93,470 in the final database |
+| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-18` | the same |
+| starting utilization | 52% | 52.92% on the floorplan database, with scan flops, taps and macros (52.93% in the floorplan check) | `base-9` | 52.01% |
+| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +6.4 ps at SS (func), after the final stage's 18 threshold swaps | `signoff-18` | +11.5 ps |
+| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +8.1 ps at FF, +16.5 ps at SS, +13.6 ps at TT | `signoff-18` | +8.0 ps at FF, +11.1 ps at SS, +10.6 ps at TT; output hold +13.6 ps at FF |
+| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes (slack and clocks checks pass) | `signoff-18` | met; port skew 14.2 ps at SS (50 ps allowed) |
+| `core_clk` port skew and clock slew at TT | at most 62.5 ps (func), 500 ps (shift); 60 ps | the clocks check passes (16 of 16 items) | `signoff-18` | 35.9 ps (func), 47.3 ps (shift); clock slew 35.6 ps |
+| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | **fails**: 9 pins at SS and 20 at FF over, worst 0.3312 ns at FF, all on `net23586`; capacitance met | `signoff-18` | no pin over; worst slew 0.304 ns at SS |
+| router markers | 0 | 0 after detailed routing with no bound (seven iterations), and 0 after the ECO's one router call (403, 4, 0) | the route and ECO stages of `base-9`, `eco-21` | 0 (71, 5, 0 in the ECO) |
+| sign-off routing, DRC, LVS | pass | pass (routing 6 of 6, DRC 3 of 3, LVS 7 of 7 items) | `signoff-18` | the same |
+| static IR drop at virus power | 2.4% per rail | VDD 1.74% (12.2 mV), VSS 1.27% (8.9 mV) | `signoff-18` | VDD 1.66% (11.7 mV), VSS 1.53% (10.7 mV) |
+| power at the virus | virus above the sustained run | sign-off's power check passes, 61.95 mW at the virus; the comparison with the sustained run was not run for the candidate | `signoff-18` | 60.40 mW against the sustained run's 58.65 mW (1.030 times) |
+| RTL against the final netlist | pass | equiv passes; the RTL comparison passes, 7 of 42,692 compare points by 20,000 random cycles, not proved | `signoff-18` | pass; 7 of 42,494 compare points by 20,000 random cycles |
+| memory BIST on the final netlist | passes | passes (gatesim 24 of 24 items, with macro models that do not hold their output) | `signoff-18` gatesim | passes |
+| scan chains | 16, lengths within one flop, shift through each | 16 of 851 flops, 13,616 scan flops (stitching report), each shifted in simulation of the final netlist | `base-9`, `make signoff` in `signoff-18` | 16 of 846 to 847 flops, each shifted |
+| four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` in `signoff-18` | passes on both |
+| SLVT share | at most 28% of cells | 5.5% of 97,530 cells | `make signoff` in `signoff-18` | 4.7% of 93,470 cells |
+| bench coverage and mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | both checks pass; one survivor, `want_cached` | `signoff-18` | 98.6% and 98.0%; 30 of 30, 19 of 20 |
+| ECO stage | adds no clock buffer, holds no net, no clean-up call, about 30 minutes | no clock buffer, no net held, one router call; 49.4 minutes | `eco-21` (`flow/stage_times.py`) | 38 minutes |
+| CI run time | about 20 minutes | 816 s and 974 s for `.ci/run` on fresh clones here (f303b2f, 9053099), beside layout runs | `.ci/run` | 638 s on the CI service |
 
 Figures come from the runs named in the fourth column; `runs/README.md` lists every run with its
-stage, slack, overflow, DRC count and area. Setup gained 3.6 ps over release 1.1 because the
-global-route repair keeps 3 ps of margin and routing only adds setup slack (`triage-1`). The VDD drop
-peaks at the clock buffer of `u_coef_buf1` and the VSS drop at a rail end east of `u_coef_buf0`
-(`runs/vss_trace_1.rst`).
+stage, slack, overflow, DRC count and area. The candidate's setup of +6.4 ps is what the final stage's
+threshold swaps reached against their 5 ps margin, after the ECO's slew buffer on the look-ahead's
+set-select tree had left -64.5 ps (`runs/base_9.rst`).
 
 ## What is open
 
+- The candidate's sign-off (`signoff-18`) fails on signal slew: 9 pins at SS and 20 at FF read up to
+  0.3312 ns against 0.32 ns, every one a load of `net23586`. The ECO put its slew buffer `wire23587`
+  (`BUFx8`) on that net of the select tree of `u_contexts.ahead_way`, which picks the current cache
+  set for the look-ahead ports, and timed the new net with no wire load. Routed, it drives 80 loads and
+  70.2 fF. A threshold swap of the buffer clears SS but leaves 14 pins at FF (0.328 ns), so the net
+  needs a larger buffer or a split, and a reroute, which has not been run. The row stands in
+  `signoff/pending`. The same buffer caused the setup miss that the final stage's swaps clear.
 - IR drop: sign-off adds the specification's macro analysis powers (20.8 mW) to the macros' Liberty
   power (27.1 mW), so the macros draw 47.9 mW of the virus's 60.4 mW in the analysis, while the
   specification gives the analysis powers alone for IR. The locked limits hand those powers to
@@ -109,8 +130,8 @@ peaks at the clock buffer of `u_coef_buf1` and the VSS drop at a rail end east o
   of `u_transform.g_group[1].g_field[3].field_q[34]`, a scan path). A top that times the block flat
   may read less: flat timing of ASAP7 blocks has read hold 4 to 6 ps worse than the block alone,
   which this margin covers with about 2 ps to spare.
-- ECO time: the ECO stage took 38 minutes in `signoff-16`, over the target of about 30 minutes (release
-  1.1: 130). Its router call took 31.4 minutes of it, because the router walks the whole die twice in
+- ECO time: the ECO stage took 38 minutes in `signoff-16` and 49.4 minutes in `eco-21` (router call
+  40.0 minutes, markers 403, 4 and 0), over the target of about 30 minutes (release 1.1: 130). Its router call took 31.4 minutes of it, because the router walks the whole die twice in
   its incremental mode, each pass as long as routing the die from nothing, whatever is left to route
   (15.8 and 15.4 minutes in `signoff-16`, `runs/release_1_2.rst`). Two attempts have been made: the
   stock round itself, and probe `eco-p9`, which freed the wires of 1,531 neighbouring nets so that the
@@ -120,12 +141,18 @@ peaks at the clock buffer of `u_coef_buf1` and the VSS drop at a rail end east o
   endpoints and had 5 slew violations, and its hold was positive everywhere.
 - Release 1.2, like releases 1.0 and 1.1, repeats one machine's result at the Makefile's thread counts;
   the same commit on another machine or at other thread counts has not been run to the end here. A
-  slower machine may take more than 3 h 19 min for `make signoff`.
+  slower machine may take more than 3 h 19 min for `make signoff`. The candidate ran on a new machine of
+  the same kind, from an empty build folder, but with other RTL, so it repeats nothing of release 1.2.
+- 8x8 I_NxN reconstruction: the reported 214.9 and 219.8 cycles per MB were not reproduced from the
+  report's description of the input (`runs/rtl_faults_1.rst`); the input that gave them is not at hand.
+- Verilator turns an unknown into a constant, so the macro models lay it over a word that turns one
+  place in a twisted ring each cycle. That word returns to the good one after exactly 128 cycles
+  without a read, so a stall of that length would go unseen in Verilator (Icarus sees X throughout).
 
 ## Known limits and weaknesses
 
-- The global-route stage takes 33 minutes (`signoff-16`) against release 1.1's 12, most of it in hold
-  repair at its 12 ps margin (3,714 buffers). The ECO then adds 38.
+- The global-route stage takes 33 minutes (`signoff-16`, 36.7 in `base-9`) against release 1.1's 12,
+  most of it in hold repair at its 12 ps margin (3,714 buffers, 3,365 in `base-9`).
 - Two large clock drivers of `core_clk` share one VSS rail end east of `u_coef_buf0`, 9.1 um from
   its first stack, and the clock buffers of the two coefficient buffers share the next rail (run
   `vss-trace-1`). The tree builder places drivers with no regard to the rails. A tree-stage step that
