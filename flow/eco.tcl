@@ -41,6 +41,58 @@ foreach net [routed_nets $block] {
   dict set pins_before [$net getName] [net_pins $net]
 }
 
+# BUFFERS AMONG THEIR LOADS
+# repair_design puts a buffer that it adds for slew next to the net's driver. On a routed net whose
+# loads lie far from the driver that leaves the whole resistive wire on the new buffer's output, where
+# the repair sees no wire load at all (EST-0027): in eco-21, wire23587 (BUFx8) stood 1 fF from its
+# driver and 20 um from its 80 loads, which then read 0.33 ns of slew against 0.32 when routed. Each
+# buffer that the repair added and that drives more than one load is therefore moved to the centre of
+# its loads' cells, so that the long wire falls on its single-load input net and the new net that the
+# repair could not time stays short. Legalization places it on the nearest free site.
+proc place_new_buffers_at_loads {block cells_before} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1 || [llength $outputs] != 1} continue
+    set loads {}
+    foreach iterm [[[lindex $outputs 0] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst && [$iterm isInputSignal]} {
+        lappend loads [$iterm getInst]
+      }
+    }
+    if {[llength $loads] < 2} continue
+    set sum_x 0
+    set sum_y 0
+    foreach load $loads {
+      set box [$load getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set box [$inst getBBox]
+    set x [expr {round($sum_x / [llength $loads] - [$box getDX] / 2.0)}]
+    set y [expr {round($sum_y / [llength $loads] - [$box getDY] / 2.0)}]
+    lassign [$inst getLocation] x0 y0
+    set dbu [$block getDbUnitsPerMicron]
+    utl::info FLW 987 [format "eco: buffer %s (%s, %d loads) moved %.1f um to the centre of its loads" \
+      [$inst getName] [[$inst getMaster] getName] [llength $loads] \
+      [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::info FLW 988 "eco: $moved new buffers moved to their loads"
+}
+
 # REPAIR
 # Repair reads the extracted parasitics of every net that it has not changed. A net that it changes has
 # no wire load until it is routed and extracted again (EST-0027), so setup keeps 5 ps for it. Hold keeps
@@ -49,6 +101,7 @@ foreach net [routed_nets $block] {
 global_route -start_incremental
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_design -verbose
+place_new_buffers_at_loads $block $cells_before
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 8 -max_iterations 300 -verbose
 report_corner_slack eco-repaired
