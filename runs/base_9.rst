@@ -123,3 +123,45 @@ flops``), the SLVT share passed (``SLVT share 5.5% of 97530 cells``), and the fl
 passed on the placed and the final database (12 passed, 0 failed). The IR maps, the IR check without
 the hot-spot section, the power comparison with the sustained run and the bad inputs were not run for
 this database.
+
+Eco-22, power-1 and signoff-19: the slew buffer among its loads
+----------------------------------------------------------------
+
+In an own session on the final database and sign-off's FF extraction, the loads of ``net23586`` saw
+17 ps of slew at ``wire23587/Y`` and up to 324 ps at their pins, 108 ps of wire delay: the buffer stood
+at (74.3, 41.3) um, 1.0 fF of wire from its driver ``place15136`` (``BUFx10``), and its 80 loads lay
+in x 67.1 to 86.0 um and y 16.2 to 41.3 um, most below y = 26 um. The repair had put the buffer next to
+the driver, which left the whole routed wire on the new net, where it sees no wire load (EST-0027).
+A larger buffer there would not shorten that wire.
+
+Commit 5a210f3 makes the ECO move each buffer that repair_design adds, and that drives more than one
+load, to the centre of its loads' cells before legalization (``flow/eco.tcl``, message FLW-0987). The
+ECO stage ran again on base-9's routed database (run eco-22, 45.7 min: extraction 0.8, repair and
+router call 42.9, end 2.0; router call 39.8 min, markers 415, 8 and 0; the clean run below had its
+placement and global route on eight threads beside it)::
+
+    [INFO FLW-0987] eco: buffer wire23587 (BUFx8_ASAP7_75t_L, 80 loads) moved 18.1 um to the centre of its loads
+    [INFO FLW-0930] eco-after slow: setup WNS 6.5 ps TNS 0.0 ps, hold WNS 16.0 ps TNS 0.0 ps
+    [INFO FLW-0930] eco-after fast: setup WNS 390.2 ps TNS 0.0 ps, hold WNS 8.1 ps TNS 0.0 ps
+    [INFO FLW-0940] eco-after: 0 slew and 0 capacitance violations
+
+The final stage's setup step found no violation and made no swap (``FLW-0973 0 threshold swaps for
+setup``). Sign-off on that database (signoff-19, ``signoff run`` without ``--record``, 24 minutes on
+eight threads) passed 27 checks with 6 not applicable and failed two::
+
+    FAIL  electrical   13 of 14 items passed, 236 s
+            fail pending/slew/*: nothing fails under the pending row galah_cabac:electrical:slew/*: remove the row
+    FAIL  record       13 of 20 items passed, 0 s
+            fail wire_length_um: 6.7795e+05, recorded as 6.3395e+05 (within 1.27e+04)
+
+Every slew and capacitance item passed (worst slew 0.3056 ns at SS, 0.3051 ns at FF); the record
+compares against release 1.2's row. Setup +6.5 ps at SS, hold +8.1 ps at FF, +16.5 at SS, +13.7 at TT;
+clock slew 44.3 ps; IR VDD 1.74% (12.2 mV), VSS 1.27% (8.9 mV); 61.95 mW at the virus; gatesim 24 of 24;
+rtl 7 of 7 (7 of 42,692 compare points on 20,000 random cycles); mutants 30 of 30 and 19 of 20. The
+pending row is removed at commit 56975fb.
+
+Before eco-22's final database existed, sign-off's power check alone ran with the sustained run as its
+workload on eco-21's final database with its 18 swaps (run power-1, ``signoff run --only power -D
+power_run=sustained``, 9 minutes): 60.76 mW, which the virus's 61.95 mW on the same database exceeds
+1.020 times (release 1.2: 1.030 on the former, shorter sustained stream). The comparison on eco-22's
+database belongs to the clean run.

@@ -11,11 +11,14 @@ This commit is a candidate for release 1.3 and is not signed off. Release 1.2 (c
 `signoff-16` and `signoff-17`, `runs/release_1_2.rst`) stays the last release that sign-off passed, and
 its figures stand in the last column of the table below. From an empty build folder, `make signoff
 SIGNOFF_FLAGS=--record` built the candidate's every stage to the final GDS (runs `base-9`, `eco-21`) and
-gave `SIGNOFF FAIL` with one failing check, `electrical`, with 27 checks passed and 6 not applicable
-(run `signoff-18`, `runs/base_9.rst`). The failing items are the signal slew of the loads of one net
-that the ECO buffered, described under What is open with their cause. Setup, hold, clocks, IR drop,
-routing, DRC, LVS, gate-level BIST, the RTL comparison, coverage and mutants pass, and so do the
-four-state runs on the RTL and the final netlist.
+failed on the signal slew of the loads of one net that the ECO had buffered (run `signoff-18`,
+`runs/base_9.rst`). The ECO now places such a buffer among its loads. Run again from the same routed
+database (`eco-22`), sign-off (`signoff-19`) passes 27 checks with 6 not applicable, and fails two: the
+electrical check only on its pending row, which named the mended slew misses and is now removed, and
+the record, since `runs/signoff.csv` still holds release 1.2's row and the candidate's row comes from a
+run with `--record` from an empty build folder, which has not ended. Setup, hold, slew, clocks, IR
+drop, routing, DRC, LVS, gate-level BIST, the RTL comparison, coverage and mutants pass, and the
+project's own checks ran, in part, on `signoff-18`'s database only (`runs/base_9.rst`).
 
 The candidate keeps release 1.2's outline, grid and limits, and changes the RTL against three faults
 reported in release 1.2 (`runs/rtl_faults_1.rst`):
@@ -34,12 +37,17 @@ reported in release 1.2 (`runs/rtl_faults_1.rst`):
   1.2's RTL, and 172.2 with four lanes on this one, under the budget of 200. The bench and the
   predictor's unit bench now hold them to 200, and the reported figures are listed as not reproduced.
 
-The flow is release 1.2's with one step added to the final stage. It repairs setup with threshold
-swaps alone, chosen on the extraction of the ECO's routed database, since a swap keeps each cell's
-footprint, pins and wires. In `eco-21` a slew buffer that the ECO had timed with no wire load left
--64.5 ps once routed, and 18 swaps gave +6.4 ps. Release 1.2 kept release 1.1's RTL, outline, grid
-and limits and moved each repair to the stage that owns it (`doc/specification.rst`, clock tree and
-implementation flow; `doc/design_review.rst`, review of release 1.1):
+The flow is release 1.2's with two steps added. The ECO moves each buffer that its slew repair adds
+and that drives more than one load to the centre of its loads, since the repair times the new net with
+no wire load: in `eco-21` the buffer `wire23587` stood 20 um from its 80 loads, whose routed slew then
+read 0.3312 ns against 0.32 ns and whose paths missed setup by 64.5 ps; moved 18.1 um in `eco-22`,
+the routed database has no slew violation and +6.5 ps of setup. The final stage repairs setup with
+threshold swaps alone, chosen on the extraction of the ECO's routed database, since a swap keeps each
+cell's footprint, pins and wires; it made 18 swaps on `eco-21`'s database and none on `eco-22`'s.
+
+Release 1.2 kept release 1.1's RTL, outline, grid and limits and moved each repair to the stage that
+owns it (`doc/specification.rst`, clock tree and implementation flow; `doc/design_review.rst`, review
+of release 1.1):
 
 - The tree stage holds every clock leaf to a radius of 30 um, derived from release 1.1's routed
   slews: registers on trunk nets move to a leaf, sibling leaves share their sinks by place, and wider
@@ -85,53 +93,54 @@ their commits.
 
 | target | limit | candidate 1.3 | run | release 1.2 (`signoff-16`) |
 |---|---|---|---|---|
-| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 358 on the stream with an encoder's statistics (208.9 bits per MB) | `signoff-18` (bench `+test=sustained`) | 370 on the former stream; 416 on this one (`rtl-faults-1`) |
-| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 88,292 after synthesis; sign-off's size check passes | `base-9`, `signoff-18` | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 93,470 in the final database |
-| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-18` | the same |
+| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 358 on the stream with an encoder's statistics (208.9 bits per MB) | `signoff-19` (bench `+test=sustained`) | 370 on the former stream; 416 on this one (`rtl-faults-1`) |
+| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 88,292 after synthesis; sign-off's size check passes (81,715 without buffers and ties) | `base-9`, `signoff-19` | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 93,470 in the final database |
+| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-19` | the same |
 | starting utilization | 52% | 52.92% on the floorplan database, with scan flops, taps and macros (52.93% in the floorplan check) | `base-9` | 52.01% |
-| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +6.4 ps at SS (func), after the final stage's 18 threshold swaps | `signoff-18` | +11.5 ps |
-| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +8.1 ps at FF, +16.5 ps at SS, +13.6 ps at TT | `signoff-18` | +8.0 ps at FF, +11.1 ps at SS, +10.6 ps at TT; output hold +13.6 ps at FF |
-| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes (slack and clocks checks pass) | `signoff-18` | met; port skew 14.2 ps at SS (50 ps allowed) |
-| `core_clk` port skew and clock slew at TT | at most 62.5 ps (func), 500 ps (shift); 60 ps | the clocks check passes (16 of 16 items) | `signoff-18` | 35.9 ps (func), 47.3 ps (shift); clock slew 35.6 ps |
-| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | **fails**: 9 pins at SS and 20 at FF over, worst 0.3312 ns at FF, all on `net23586`; capacitance met | `signoff-18` | no pin over; worst slew 0.304 ns at SS |
-| router markers | 0 | 0 after detailed routing with no bound (seven iterations), and 0 after the ECO's one router call (403, 4, 0) | the route and ECO stages of `base-9`, `eco-21` | 0 (71, 5, 0 in the ECO) |
-| sign-off routing, DRC, LVS | pass | pass (routing 6 of 6, DRC 3 of 3, LVS 7 of 7 items) | `signoff-18` | the same |
-| static IR drop at virus power | 2.4% per rail | VDD 1.74% (12.2 mV), VSS 1.27% (8.9 mV) | `signoff-18` | VDD 1.66% (11.7 mV), VSS 1.53% (10.7 mV) |
-| power at the virus | virus above the sustained run | sign-off's power check passes, 61.95 mW at the virus; the comparison with the sustained run was not run for the candidate | `signoff-18` | 60.40 mW against the sustained run's 58.65 mW (1.030 times) |
-| RTL against the final netlist | pass | equiv passes; the RTL comparison passes, 7 of 42,692 compare points by 20,000 random cycles, not proved | `signoff-18` | pass; 7 of 42,494 compare points by 20,000 random cycles |
-| memory BIST on the final netlist | passes | passes (gatesim 24 of 24 items, with macro models that do not hold their output) | `signoff-18` gatesim | passes |
-| scan chains | 16, lengths within one flop, shift through each | 16 of 851 flops, 13,616 scan flops (stitching report), each shifted in simulation of the final netlist | `base-9`, `make signoff` in `signoff-18` | 16 of 846 to 847 flops, each shifted |
-| four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` in `signoff-18` | passes on both |
-| SLVT share | at most 28% of cells | 5.5% of 97,530 cells | `make signoff` in `signoff-18` | 4.7% of 93,470 cells |
-| bench coverage and mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | both checks pass; one survivor, `want_cached` | `signoff-18` | 98.6% and 98.0%; 30 of 30, 19 of 20 |
-| ECO stage | adds no clock buffer, holds no net, no clean-up call, about 30 minutes | no clock buffer, no net held, one router call; 49.4 minutes | `eco-21` (`flow/stage_times.py`) | 38 minutes |
+| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +6.5 ps at SS (func), with no threshold swap in the final stage | `eco-22`, `signoff-19` | +11.5 ps |
+| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +8.1 ps at FF, +16.5 ps at SS, +13.7 ps at TT | `signoff-19` | +8.0 ps at FF, +11.1 ps at SS, +10.6 ps at TT; output hold +13.6 ps at FF |
+| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes; port skew 20.2 ps at SS | `signoff-19` | met; port skew 14.2 ps at SS (50 ps allowed) |
+| `core_clk` port skew and clock slew at TT | at most 62.5 ps (func), 500 ps (shift); 60 ps | 27.0 ps (func, SS), 50.9 ps (shift, SS); clock slew 44.3 ps | `signoff-19` | 35.9 ps (func), 47.3 ps (shift); clock slew 35.6 ps |
+| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.3056 ns at SS; capacitance met | `signoff-19` | no pin over; worst slew 0.304 ns at SS |
+| router markers | 0 | 0 after detailed routing with no bound (seven iterations), and 0 after the ECO's one router call (415, 8, 0) | the route stage of `base-9`, `eco-22` | 0 (71, 5, 0 in the ECO) |
+| sign-off routing, DRC, LVS | pass | pass (routing 6 of 6, DRC 3 of 3, LVS 7 of 7 items) | `signoff-19` | the same |
+| static IR drop at virus power | 2.4% per rail | VDD 1.74% (12.2 mV), VSS 1.27% (8.9 mV) | `signoff-19` | VDD 1.66% (11.7 mV), VSS 1.53% (10.7 mV) |
+| power at the virus | virus above the sustained run | sign-off's power check passes, 61.95 mW at the virus; the sustained run drew 60.76 mW on `eco-21`'s final database with its swaps (the virus's 61.95 there is 1.020 times that); not run on `eco-22`'s | `signoff-19`, `power-1` | 60.40 mW against the sustained run's 58.65 mW (1.030 times) |
+| RTL against the final netlist | pass | equiv passes; the RTL comparison passes, 7 of 42,692 compare points by 20,000 random cycles, not proved | `signoff-19` | pass; 7 of 42,494 compare points by 20,000 random cycles |
+| memory BIST on the final netlist | passes | passes (gatesim 24 of 24 items, with macro models that do not hold their output) | `signoff-19` gatesim | passes |
+| scan chains | 16, lengths within one flop, shift through each | 16 of 851 flops, 13,616 scan flops (stitching report), each shifted in simulation of `signoff-18`'s final netlist; not run on `eco-22`'s | `base-9`, `make signoff` in `signoff-18` | 16 of 846 to 847 flops, each shifted |
+| four-state run, RTL and final netlist | no control output unknown after reset | passes on the RTL and on `signoff-18`'s final netlist; not run on `eco-22`'s | `make signoff` in `signoff-18` | passes on both |
+| SLVT share | at most 28% of cells | 5.5% of 97,530 cells on `signoff-18`'s database, whose final stage had made 18 more swaps to a lower threshold than `eco-22`'s; not run on `eco-22`'s | `make signoff` in `signoff-18` | 4.7% of 93,470 cells |
+| bench coverage and mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | 98.6% and 97.9%; 30 of 30, 19 of 20 (survivor `want_cached`) | `signoff-19` | 98.6% and 98.0%; 30 of 30, 19 of 20 |
+| ECO stage | adds no clock buffer, holds no net, no clean-up call, about 30 minutes | no clock buffer, no net held, one router call; 45.7 minutes (router call 39.8) | `eco-22` (logs' times) | 38 minutes |
 | CI run time | about 20 minutes | 816 s and 974 s for `.ci/run` on fresh clones here (f303b2f, 9053099), beside layout runs | `.ci/run` | 638 s on the CI service |
 
 Figures come from the runs named in the fourth column; `runs/README.md` lists every run with its
-stage, slack, overflow, DRC count and area. The candidate's setup of +6.4 ps is what the final stage's
-threshold swaps reached against their 5 ps margin, after the ECO's slew buffer on the look-ahead's
-set-select tree had left -64.5 ps (`runs/base_9.rst`).
+stage, slack, overflow, DRC count and area. The candidate's setup of +6.5 ps is the ECO's own result
+after its router call; `eco-21`'s database, with the slew buffer beside its driver, read -64.5 ps there
+(`runs/base_9.rst`).
 
 ## What is open
 
-- The candidate's sign-off (`signoff-18`) fails on signal slew: 9 pins at SS and 20 at FF read up to
-  0.3312 ns against 0.32 ns, every one a load of `net23586`. The ECO put its slew buffer `wire23587`
-  (`BUFx8`) on that net of the select tree of `u_contexts.ahead_way`, which picks the current cache
-  set for the look-ahead ports, and timed the new net with no wire load. Routed, it drives 80 loads and
-  70.2 fF. A threshold swap of the buffer clears SS but leaves 14 pins at FF (0.328 ns), so the net
-  needs a larger buffer or a split, and a reroute, which has not been run. The row stands in
-  `signoff/pending`. The same buffer caused the setup miss that the final stage's swaps clear.
+- The candidate has no record row: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder,
+  which writes it, had not ended at this commit, so `signoff-19` fails the record check against
+  release 1.2's row (wire length 677,952 um against 633,950 um) and the candidate is not signed off.
+  The project's own checks (four-state netlist run, scan shift, SLVT share, floorplan check, IR maps
+  and the map without the hot-spot sections, the power comparison, the bad inputs) belong to that run
+  and have not run on `eco-22`'s database.
 - IR drop: sign-off adds the specification's macro analysis powers (20.8 mW) to the macros' Liberty
-  power (27.1 mW), so the macros draw 47.9 mW of the virus's 60.4 mW in the analysis, while the
+  power (27.7 mW), so the macros draw 48.5 mW of the virus's 61.95 mW in the analysis (`signoff-19`), while the
   specification gives the analysis powers alone for IR. The locked limits hand those powers to
   sign-off as its macro power, which it adds to Liberty's. The drop passes under either reading,
   since the specification's draws less current; we list it because the two differ by 27 mW.
-- Hold at FF has 8.0 ps of margin (`u_transform.g_group[3].g_field[3].field_q[34]` to the scan input
-  of `u_transform.g_group[1].g_field[3].field_q[34]`, a scan path). A top that times the block flat
+- Hold at FF has 8.1 ps of margin (`signoff-19`; release 1.2's 8.0 ps was on a scan path from
+  `u_transform.g_group[3].g_field[3].field_q[34]` to `u_transform.g_group[1].g_field[3].field_q[34]`). A top that times the block flat
   may read less: flat timing of ASAP7 blocks has read hold 4 to 6 ps worse than the block alone,
   which this margin covers with about 2 ps to spare.
-- ECO time: the ECO stage took 38 minutes in `signoff-16` and 49.4 minutes in `eco-21` (router call
-  40.0 minutes, markers 403, 4 and 0), over the target of about 30 minutes (release 1.1: 130). Its router call took 31.4 minutes of it, because the router walks the whole die twice in
+- ECO time: the ECO stage took 38 minutes in `signoff-16`, 49.4 minutes in `eco-21` (router call
+  40.0 minutes, markers 403, 4 and 0) and 45.7 minutes in `eco-22` (router call 39.8 minutes, markers
+  415, 8 and 0, beside another run's placement and global route), over the target of about 30
+  minutes (release 1.1: 130). In `signoff-16` its router call took 31.4 minutes of it, because the router walks the whole die twice in
   its incremental mode, each pass as long as routing the die from nothing, whatever is left to route
   (15.8 and 15.4 minutes in `signoff-16`, `runs/release_1_2.rst`). Two attempts have been made: the
   stock round itself, and probe `eco-p9`, which freed the wires of 1,531 neighbouring nets so that the

@@ -80,3 +80,6 @@ Each run that decided something has a short record beside this table.
 | eco-21 | commit 62a7ac0, base-9's routed database | ECO stage in 49.4 min, one router call (markers 403, 4, 0), 3 slew buffers, 25 hold buffers, 36 threshold swaps, no clock buffer; setup after the router call -64.5 ps on `u_engine.context_q` behind its slew buffer `wire23587`, and 20 slew violations | -64.5 | -1,453.8 | met | +8.1 at FF | | 0 | | | [base_9.rst](base_9.rst) |
 | final-swap-1 | commit 89d364a, eco-21's database | final stage with threshold swaps made inside the final report's session: SS setup +6.4 ps, but the wires of the 18 swapped cells' nets were gone (sign-off: 54 nets open); sign-off stopped | +6.4 | 0 | met | +8.1 at FF | | 54 open nets | | | [base_9.rst](base_9.rst) |
 | signoff-18 | commit 9053099, eco-21's database | `make signoff SIGNOFF_FLAGS=--record`: final stage with 18 threshold swaps, then SIGNOFF FAIL, 27 checks pass, electrical fails (9 pins at SS and 20 at FF over 0.32 ns, worst 0.3312 ns, all on the ECO's slew buffer net `net23586`); IR VDD 1.74%, VSS 1.27%, 61.95 mW; four-state, scan shift, SLVT 5.5% and floorplan check pass; IR maps, power comparison and bad inputs not run | +6.4 | 0 | met | +8.1 at FF | 0 | 0 router markers, DRC and LVS pass | 88,282 synthesized (sign-off), 97,530 final | 52.92% | [base_9.rst](base_9.rst) |
+| power-1 | commit 5a210f3, eco-21's final database with the final stage's 18 swaps | `signoff run --only power -D power_run=sustained`: the sustained stream (240 MBs) draws 60.76 mW, below the virus's 61.95 mW on the same database (1.020 times) | | | | | | | | | [base_9.rst](base_9.rst) |
+| eco-22 | commit 5a210f3, base-9's routed database | ECO stage in 45.7 min, one router call (markers 415, 8, 0), its slew buffer `wire23587` moved 18.1 um to the centre of its 80 loads; after the router call 0 slew violations, SS setup +6.5 ps; the final stage made no threshold swap | +6.5 | 0 | met | +8.1 at FF | | 0 | | | [base_9.rst](base_9.rst) |
+| signoff-19 | commit 5a210f3, eco-22's final database | `signoff run`: SIGNOFF FAIL, 27 checks pass, 6 not applicable; electrical fails only on its stale pending row (no slew or capacitance item over, worst slew 0.3056 ns), record fails against release 1.2's row (wire length); IR VDD 1.74%, VSS 1.27%, 61.95 mW | +6.5 | 0 | met | +8.1 at FF | 0 | 0 routing violations, 0 judged deck markers | 97,530 placed | | [base_9.rst](base_9.rst) |
