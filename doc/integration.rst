@@ -8,13 +8,13 @@ two copies, one per playback channel. Ports, packets and reset behaviour are spe
 *Galah-CABAC interface*, and the floorplan, grid and budgets in *Galah-CABAC specification*. These notes
 give what a chip team needs to place, supply, time and test the block.
 
-These notes describe release 1.2 (commit f27094e). A clean checkout of that commit built the final
-database with ``make signoff``, which gave ``SIGNOFF PASS`` (run signoff-16), and sign-off with the
-release bars passed on it too (run signoff-17, ``runs/release_1_2.rst``). That database is the one that
-the ECO's run eco-20 had written and signoff-15 had signed, bit for bit, and the views below are written
-from it. Releases 1.1 (commit 85823b2, ``runs/release_1_1.rst``) and 1.0 (commit 97a647b,
-``runs/release_1_0.rst``) have the same ports, pin places, clocks and bump map, and release 1.1 the same
-grid; their figures differ as noted.
+These notes describe release 1.3 (flow and RTL of commit 5a210f3). A clean checkout built the final
+database with ``make signoff``, which gave ``SIGNOFF PASS`` (run signoff-20), and sign-off with the
+release bars passed on it too (run signoff-21, ``runs/release_1_3.rst``). Its final DEF, netlist and
+GDS equal those of the ECO's run eco-22, which signoff-19 read, and the views below are written from
+it. Releases 1.2 (commit f27094e, ``runs/release_1_2.rst``), 1.1 (commit 85823b2,
+``runs/release_1_1.rst``) and 1.0 (commit 97a647b, ``runs/release_1_0.rst``) have the same ports, pin
+places, clocks and bump map, and releases 1.1 and 1.2 the same grid; their figures differ as noted.
 
 Pins
 ----
@@ -134,8 +134,8 @@ block's drop and the top's drop share this limit.
 
 - The block's share is its own drop from the bump pads to its cells at virus power, as sign-off
   measures it with the bumps as ideal sources. Sign-off adds the specification's analysis power of
-  each macro (20.8 mW for the ten) to the macro's own Liberty power (27.1 mW at the virus), so the
-  macros count 47.9 mW in that analysis.
+  each macro (20.8 mW for the ten) to the macro's own Liberty power (27.7 mW at the virus), so the
+  macros count 48.5 mW in that analysis.
 - The top may add, on each rail, 2.4% less the block's drop on that rail, for whatever lies between
   its supply and the block's bump pads.
 
@@ -143,20 +143,21 @@ block's drop and the top's drop share this limit.
    :header-rows: 1
    :widths: 45 55
 
-   * - figure at virus power (``signoff-16``, release 1.2)
+   * - figure at virus power (``signoff-20``, release 1.3)
      - value
    * - block power
-     - 60.40 mW at TT, 47.92 mW of it in the macros
+     - 61.95 mW at TT, 48.51 mW of it in the macros
    * - block drop on ``VDD``
-     - 1.66% (11.7 mV), at the clock buffer of ``u_coef_buf1``
+     - 1.74% (12.2 mV), at the read clock buffer of ``u_ctx_bank1``
    * - block drop on ``VSS``
-     - 1.53% (10.7 mV), at a rail end just east of ``u_coef_buf0``
+     - 1.27% (8.9 mV), at ``clkbuf_regs_0_core_clk`` beside ``u_coef_buf1``
    * - share left to the top
-     - 0.74% on ``VDD`` and 0.87% on ``VSS``
+     - 0.66% on ``VDD`` and 1.13% on ``VSS``
 
-Signoff-15 and signoff-16 read these figures on the same database. Release 1.1 has the same grid and
+Signoff-19 and signoff-20 read these figures on the same design. Release 1.2 read 1.66% on ``VDD`` and
+1.53% on ``VSS`` at 60.40 mW (signoff-16), leaving the top 0.74% and 0.87%. Release 1.1 has the same grid and
 read 1.72% on ``VDD`` and 1.21% on ``VSS`` (signoff-13), leaving the top 0.68% and 1.19%. In release 1.2
-two large clock drivers share one ``VSS`` rail end east of ``u_coef_buf0`` (``runs/vss_trace_1.rst``). The
+two large clock drivers shared one ``VSS`` rail end east of ``u_coef_buf0`` (``runs/vss_trace_1.rst``). The
 top sees M8 and M9 straps of each net every 5.4 um, as in release 1.0, where the final stage added half
 of them after routing and the block's drop was 2.02% on ``VDD`` and 1.63% on ``VSS``, leaving the top
 0.38% and 0.77%.
@@ -180,35 +181,35 @@ the command line to write the views of another run.
    * - routed database
      - ``galah_cabac.odb``
      - copy of the flow's ``6_final.odb``
-     - eco-20
+     - signoff-20
    * - layout
      - ``galah_cabac.gds``
      - copy of the flow's ``6_final.gds``
-     - eco-20
+     - signoff-20
    * - abstract
      - ``galah_cabac.lef``
      - ``write_abstract_lef``, supply ports on the M9 straps
-     - eco-20
+     - signoff-20
    * - timing model, slow
      - ``galah_cabac_slow.lib``
      - ``write_timing_model``, SS libraries only
-     - eco-20
+     - signoff-20
    * - timing model, fast
      - ``galah_cabac_fast.lib``
      - ``write_timing_model``, FF libraries only
-     - eco-20
+     - signoff-20
    * - netlist
      - ``galah_cabac.v``
      - ``write_verilog``, without taps, fillers and decaps
-     - eco-20
+     - signoff-20
    * - parasitics
      - ``galah_cabac.spef``
      - OpenRCX with the platform's rules
-     - eco-20
+     - signoff-20
    * - constraints, each mode at each corner
      - ``galah_cabac_MODE_CORNER.sdc`` (``func`` and ``shift``, ``slow`` and ``fast``)
      - ``flow/sdc_view.tcl`` from the mode's SDC (see SDC views)
-     - eco-20
+     - signoff-20
 
 .. list-table:: Corners
    :header-rows: 1
@@ -301,6 +302,18 @@ recipe ran unchanged on two stand-in inputs, each as the final database with its
      - all four views pass, largest difference 0.000977 ps (57,777 slacks in ``func``, 8,010 in
        ``shift``); the bad view fails on ``dma_out`` setup only; the four views took 11.5 minutes
 
+Views of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+``make views NUM_CORES=4`` ran in the clean checkout of release 1.3 after signoff-20, on its final
+database (run views-6, ``runs/release_1_3.rst``). It wrote all 11 views in 14.1 minutes and passed its
+own check: 684 signal ports on their edges, 990 timing groups in each Liberty model, 98,184 nets in the
+SPEF, and each of the four SDC views equal to the block's port slack within 0.005 ps (largest difference
+0.000977 ps over 58,037 slacks in ``func`` and 8,028 in ``shift``), with the bad view failing on
+``dma_out`` setup only. Each Liberty model was written in a session of its own with only its corner's
+libraries. The views are built, not committed, and ``make views`` writes them again from the same
+database.
+
 Views of release 1.2
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -373,8 +386,8 @@ phase at 100 MHz, and the reset pins drive the reset nets directly. Every macro'
 low in this mode.
 
 - There are 16 chains, from ``scan_in[k]`` on the south edge to ``scan_out[k]`` on the north edge. Their
-  lengths differ by one flop at most (846 to 847 in release 1.2), and the stitching writes them to
-  ``scan_chains.rpt`` of each run.
+  lengths differ by one flop at most (851 each in release 1.3, 846 to 847 in release 1.2), and the
+  stitching writes them to ``scan_chains.rpt`` of each run.
 - The scan flops (``SDFHx1``) have only an inverted output, so a chain of an odd number of flops returns
   its pattern inverted.
 - Where a chain passes from its ``core_clk`` part to its ``fab_clk`` part, a ``DLLx1`` lockup latch
@@ -405,8 +418,8 @@ pin to the first stage and from the last stage to the east pin after 30 ps of un
 Known limits
 ------------
 
-- Hold at FF has 8.0 ps of margin inside the block (run signoff-16), on a scan path in the inverse
-  transform.
+- Hold at FF has 8.1 ps of margin inside the block (run signoff-20; 8.0 ps in release 1.2, on a scan
+  path in the inverse transform).
 - The IR figures count the specification's macro analysis powers on top of the macros' Liberty power
   (see IR budget), which is the more demanding reading.
 - The macros are the kit's ``fakeram`` and ``fakeregfile`` models. They have typical-corner Liberty only and

@@ -483,7 +483,9 @@ misses.
 - Detailed routing runs without an iteration bound, until no marker is left.
 - The ECO stage is the stock incremental round. It reads the routed database with its own extraction,
   repairs on it with 5 ps of setup margin (a changed net has no wire load until it is routed again) and
-  8 ps of hold margin (sign-off also times the typical corner, which the flow does not load), places
+  8 ps of hold margin (sign-off also times the typical corner, which the flow does not load), moves
+  each buffer that its slew repair adds and that drives more than one load to the centre of its loads,
+  so that the new net it cannot time stays short and the long wire falls on the buffer's input, places
   the new and resized cells with every other cell locked, takes the wires off the nets that changed, and
   calls the router once on the whole database with no net held. The stage fails on any marker, unrouted
   net or antenna violation.
@@ -491,7 +493,8 @@ misses.
   the ECO's routed database in a session that writes no database, since the resizer's swaps take the
   wires off their nets there. The routed database then gets the same swaps, which change no footprint,
   pin or wire, and the stage fails if hold goes negative. A net that the ECO buffers is timed there with
-  no wire load, so its router call can leave a miss (-64.5 ps in eco-21, cleared by 18 swaps).
+  no wire load, so its router call can leave a miss (-64.5 ps in eco-21, with the slew buffer beside
+  its driver, cleared by 18 swaps; none was left in eco-22, and the stage made no swap).
 
 The shift-mode hold of ``scan_in``, ``scan_out`` and the reset pins is added to the functional SDC in
 every repair (``flow/shift_hold.tcl``). On release 1.1's final database this view read every ``scan_out``

@@ -5,22 +5,19 @@ block (`galah_cabac`) with ten SRAM macros at 800 MHz. It takes one intra-only s
 32-bit valid/ready port and returns reconstructed 4:2:2 samples, four per word, on a 64-bit
 valid/ready port. A 272-bit DMA bus of the SoC passes through it on its own 1 GHz clock.
 
-![routed layout of the final database of eco-21 with the final stage's threshold swaps](runs/layout_route.png)
+![routed layout of release 1.3's final database (run signoff-20)](runs/layout_route.png)
 
-This commit is a candidate for release 1.3 and is not signed off. Release 1.2 (commit f27094e, runs
-`signoff-16` and `signoff-17`, `runs/release_1_2.rst`) stays the last release that sign-off passed, and
-its figures stand in the last column of the table below. From an empty build folder, `make signoff
-SIGNOFF_FLAGS=--record` built the candidate's every stage to the final GDS (runs `base-9`, `eco-21`) and
-failed on the signal slew of the loads of one net that the ECO had buffered (run `signoff-18`,
-`runs/base_9.rst`). The ECO now places such a buffer among its loads. Run again from the same routed
-database (`eco-22`), sign-off (`signoff-19`) passes 27 checks with 6 not applicable, and fails two: the
-electrical check only on its pending row, which named the mended slew misses and is now removed, and
-the record, since `runs/signoff.csv` still holds release 1.2's row and the candidate's row comes from a
-run with `--record` from an empty build folder, which has not ended. Setup, hold, slew, clocks, IR
-drop, routing, DRC, LVS, gate-level BIST, the RTL comparison, coverage and mutants pass, and the
-project's own checks ran, in part, on `signoff-18`'s database only (`runs/base_9.rst`).
+This is release 1.3. A fresh clone of commit 5a210f3 (with commit 56975fb, which empties
+`signoff/pending`, pulled in during global route) with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--record`, which built every stage to the final GDS and gave `SIGNOFF PASS` with 28
+checks passed and 6 not applicable (run `signoff-20`), and every project check passed on the same
+database. Sign-off with the release bars passed on it too, 29 checks with the record compared (run
+`signoff-21`), and `make views` wrote every hand-off view (run `views-6`, `runs/release_1_3.rst`). The
+final DEF, netlist and GDS equal those of the candidate's runs `eco-22` and `signoff-19` in the
+long-standing build folder. Release 1.2 (commit f27094e, `runs/release_1_2.rst`) has its figures in
+the last column of the table below.
 
-The candidate keeps release 1.2's outline, grid and limits, and changes the RTL against three faults
+Release 1.3 keeps release 1.2's outline, grid and limits, and changes the RTL against three faults
 reported in release 1.2 (`runs/rtl_faults_1.rst`):
 
 - The residual path took a stalled coefficient word from the buffer macro after its chip enable had
@@ -85,73 +82,66 @@ Release 1.2 ended some figures worse than release 1.1's, all inside their limits
 - The global-route stage, 33 minutes against 12 minutes, since it now repairs hold at a 12 ps margin
   (3,714 buffers), where release 1.1's ECO added 1,668.
 
-Releases 1.2, 1.1 (commit 85823b2, runs `signoff-13` and `signoff-14`, `runs/release_1_1.rst`) and
+Releases 1.3, 1.2, 1.1 (commit 85823b2, runs `signoff-13` and `signoff-14`, `runs/release_1_1.rst`) and
 1.0 (commit 97a647b, runs `signoff-8` and `signoff-9`, `runs/release_1_0.rst`) stay buildable from
 their commits.
 
 ## Targets and results
 
-| target | limit | candidate 1.3 | run | release 1.2 (`signoff-16`) |
+| target | limit | release 1.3 | run | release 1.2 (`signoff-16`) |
 |---|---|---|---|---|
-| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 358 on the stream with an encoder's statistics (208.9 bits per MB) | `signoff-19` (bench `+test=sustained`) | 370 on the former stream; 416 on this one (`rtl-faults-1`) |
-| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 88,292 after synthesis; sign-off's size check passes (81,715 without buffers and ties) | `base-9`, `signoff-19` | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 93,470 in the final database |
-| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-19` | the same |
-| starting utilization | 52% | 52.92% on the floorplan database, with scan flops, taps and macros (52.93% in the floorplan check) | `base-9` | 52.01% |
-| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +6.5 ps at SS (func), with no threshold swap in the final stage | `eco-22`, `signoff-19` | +11.5 ps |
-| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +8.1 ps at FF, +16.5 ps at SS, +13.7 ps at TT | `signoff-19` | +8.0 ps at FF, +11.1 ps at SS, +10.6 ps at TT; output hold +13.6 ps at FF |
-| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes; port skew 20.2 ps at SS | `signoff-19` | met; port skew 14.2 ps at SS (50 ps allowed) |
-| `core_clk` port skew and clock slew at TT | at most 62.5 ps (func), 500 ps (shift); 60 ps | 27.0 ps (func, SS), 50.9 ps (shift, SS); clock slew 44.3 ps | `signoff-19` | 35.9 ps (func), 47.3 ps (shift); clock slew 35.6 ps |
-| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.3056 ns at SS; capacitance met | `signoff-19` | no pin over; worst slew 0.304 ns at SS |
-| router markers | 0 | 0 after detailed routing with no bound (seven iterations), and 0 after the ECO's one router call (415, 8, 0) | the route stage of `base-9`, `eco-22` | 0 (71, 5, 0 in the ECO) |
-| sign-off routing, DRC, LVS | pass | pass (routing 6 of 6, DRC 3 of 3, LVS 7 of 7 items) | `signoff-19` | the same |
-| static IR drop at virus power | 2.4% per rail | VDD 1.74% (12.2 mV), VSS 1.27% (8.9 mV) | `signoff-19` | VDD 1.66% (11.7 mV), VSS 1.53% (10.7 mV) |
-| power at the virus | virus above the sustained run | sign-off's power check passes, 61.95 mW at the virus; the sustained run drew 60.76 mW on `eco-21`'s final database with its swaps (the virus's 61.95 there is 1.020 times that); not run on `eco-22`'s | `signoff-19`, `power-1` | 60.40 mW against the sustained run's 58.65 mW (1.030 times) |
-| RTL against the final netlist | pass | equiv passes; the RTL comparison passes, 7 of 42,692 compare points by 20,000 random cycles, not proved | `signoff-19` | pass; 7 of 42,494 compare points by 20,000 random cycles |
-| memory BIST on the final netlist | passes | passes (gatesim 24 of 24 items, with macro models that do not hold their output) | `signoff-19` gatesim | passes |
-| scan chains | 16, lengths within one flop, shift through each | 16 of 851 flops, 13,616 scan flops (stitching report), each shifted in simulation of `signoff-18`'s final netlist; not run on `eco-22`'s | `base-9`, `make signoff` in `signoff-18` | 16 of 846 to 847 flops, each shifted |
-| four-state run, RTL and final netlist | no control output unknown after reset | passes on the RTL and on `signoff-18`'s final netlist; not run on `eco-22`'s | `make signoff` in `signoff-18` | passes on both |
-| SLVT share | at most 28% of cells | 5.5% of 97,530 cells on `signoff-18`'s database, whose final stage had made 18 more swaps to a lower threshold than `eco-22`'s; not run on `eco-22`'s | `make signoff` in `signoff-18` | 4.7% of 93,470 cells |
-| bench coverage and mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | 98.6% and 97.9%; 30 of 30, 19 of 20 (survivor `want_cached`) | `signoff-19` | 98.6% and 98.0%; 30 of 30, 19 of 20 |
-| ECO stage | adds no clock buffer, holds no net, no clean-up call, about 30 minutes | no clock buffer, no net held, one router call; 45.7 minutes (router call 39.8) | `eco-22` (logs' times) | 38 minutes |
-| CI run time | about 20 minutes | 816 s and 974 s for `.ci/run` on fresh clones here (f303b2f, 9053099), beside layout runs | `.ci/run` | 638 s on the CI service |
+| throughput, sustained 206-bit MBs | at most 411 cycles per MB | 358 on the stream with an encoder's statistics (208.9 bits per MB) | `signoff-20` (bench `+test=sustained`) | 370 on the former stream; 416 on this one (`rtl-faults-1`) |
+| standard cells | 100,000 in the limits, which sign-off holds to 1.5 times that (plan 50,000) | 88,282 after synthesis (sign-off's count); the size check passes (81,715 without buffers and ties) | `signoff-20` | 78,138 without buffers and ties (sign-off's count), 84,474 after synthesis, 93,470 in the final database |
+| die area | at most 40,978 um2 (frozen outline) | 40,977.8 um2 (core 242.46 x 161.73 um) | `signoff-20` | the same |
+| starting utilization | 52% | 52.92% on the floorplan database, with scan flops, taps and macros (52.93% in the floorplan check) | `base-9`, `signoff-20` | 52.01% |
+| `core_clk` setup, routed, sign-off | WNS at least 0 at SS, TT and FF, both modes | +6.5 ps at SS (func), with no threshold swap in the final stage | `signoff-20` | +11.5 ps |
+| hold, routed, sign-off, both modes | at least 0 at SS, TT and FF | +8.1 ps at FF, +16.5 ps at SS, +13.7 ps at TT | `signoff-20` | +8.0 ps at FF, +11.1 ps at SS, +10.6 ps at TT; output hold +13.6 ps at FF |
+| `fab_clk` DMA bus, three cycles, 400 ps budgets | met | met in both modes; port skew 20.2 ps at SS | `signoff-20` | met; port skew 14.2 ps at SS (50 ps allowed) |
+| `core_clk` port skew and clock slew at TT | at most 62.5 ps (func), 500 ps (shift); 60 ps | 27.0 ps (func, SS), 50.9 ps (shift, SS); clock slew 44.3 ps | `signoff-20` | 35.9 ps (func), 47.3 ps (shift); clock slew 35.6 ps |
+| signal slew and capacitance | at most 0.32 ns, Liberty's capacitance | no pin over; worst slew 0.3056 ns at SS; capacitance met | `signoff-20` | no pin over; worst slew 0.304 ns at SS |
+| router markers | 0 | 0 after detailed routing with no bound (seven iterations), and 0 after the ECO's one router call (415, 8, 0) | the route and ECO stages of `signoff-20` | 0 (71, 5, 0 in the ECO) |
+| sign-off routing, DRC, LVS | pass | pass (routing 6 of 6, DRC 3 of 3, LVS 7 of 7 items) | `signoff-20` | the same |
+| static IR drop at virus power | 2.4% per rail | VDD 1.74% (12.2 mV), VSS 1.27% (8.9 mV) | `signoff-20` | VDD 1.66% (11.7 mV), VSS 1.53% (10.7 mV) |
+| power at the virus | virus above the sustained run | 61.95 mW at the virus, 1.020 times the sustained run's 60.76 mW (240 MBs) on the same database | `signoff-20`, `make signoff` | 60.40 mW against the sustained run's 58.65 mW (1.030 times) |
+| RTL against the final netlist | pass | equiv passes; the RTL comparison passes, 7 of 42,692 compare points by 20,000 random cycles, not proved | `signoff-20` | pass; 7 of 42,494 compare points by 20,000 random cycles |
+| memory BIST on the final netlist | passes | passes (gatesim 24 of 24 items, with macro models that do not hold their output) | `signoff-20` gatesim | passes |
+| scan chains | 16, lengths within one flop, shift through each | 16 of 851 flops, 13,616 scan flops, each shifted in simulation of the final netlist | `make signoff` in `signoff-20` | 16 of 846 to 847 flops, each shifted |
+| four-state run, RTL and final netlist | no control output unknown after reset | passes on both | `make signoff` in `signoff-20` | passes on both |
+| SLVT share | at most 28% of cells | 5.5% of 97,530 cells | `make signoff` in `signoff-20` | 4.7% of 93,470 cells |
+| bench coverage and mutants | 90% of lines and branches; 26 of 30, and 14 of 20 in control logic | 98.6% and 97.9%; 30 of 30, 19 of 20 (survivor `want_cached`) | `signoff-20` | 98.6% and 98.0%; 30 of 30, 19 of 20 |
+| ECO stage | adds no clock buffer, holds no net, no clean-up call, about 30 minutes | no clock buffer, no net held, one router call; 48.7 minutes (router call 41.1) | `signoff-20` (logs' times) | 38 minutes |
+| CI run time | about 20 minutes | 1,004 s for `.ci/run` on a fresh clone of 10c548e here, beside sign-off | `.ci/run` | 638 s on the CI service |
 
 Figures come from the runs named in the fourth column; `runs/README.md` lists every run with its
-stage, slack, overflow, DRC count and area. The candidate's setup of +6.5 ps is the ECO's own result
-after its router call; `eco-21`'s database, with the slew buffer beside its driver, read -64.5 ps there
+stage, slack, overflow, DRC count and area. The setup of +6.5 ps is the ECO's own result after its
+router call; `eco-21`'s database, with the slew buffer beside its driver, read -64.5 ps there
 (`runs/base_9.rst`).
 
 ## What is open
 
-- The candidate has no record row: `make signoff SIGNOFF_FLAGS=--record` from an empty build folder,
-  which writes it, had not ended at this commit, so `signoff-19` fails the record check against
-  release 1.2's row (wire length 677,952 um against 633,950 um) and the candidate is not signed off.
-  The project's own checks (four-state netlist run, scan shift, SLVT share, floorplan check, IR maps
-  and the map without the hot-spot sections, the power comparison, the bad inputs) belong to that run
-  and have not run on `eco-22`'s database.
 - IR drop: sign-off adds the specification's macro analysis powers (20.8 mW) to the macros' Liberty
-  power (27.7 mW), so the macros draw 48.5 mW of the virus's 61.95 mW in the analysis (`signoff-19`), while the
+  power (27.7 mW), so the macros draw 48.5 mW of the virus's 61.95 mW in the analysis (`signoff-20`), while the
   specification gives the analysis powers alone for IR. The locked limits hand those powers to
   sign-off as its macro power, which it adds to Liberty's. The drop passes under either reading,
   since the specification's draws less current; we list it because the two differ by 27 mW.
-- Hold at FF has 8.1 ps of margin (`signoff-19`; release 1.2's 8.0 ps was on a scan path from
-  `u_transform.g_group[3].g_field[3].field_q[34]` to `u_transform.g_group[1].g_field[3].field_q[34]`). A top that times the block flat
-  may read less: flat timing of ASAP7 blocks has read hold 4 to 6 ps worse than the block alone,
+- Hold at FF has 8.1 ps of margin (`signoff-20`; release 1.2's 8.0 ps was on a scan path from
+  `u_transform.g_group[3].g_field[3].field_q[34]` to `u_transform.g_group[1].g_field[3].field_q[34]`).
+  A top that times the block flat may read less: flat timing of ASAP7 blocks has read hold 4 to 6 ps worse than the block alone,
   which this margin covers with about 2 ps to spare.
 - ECO time: the ECO stage took 38 minutes in `signoff-16`, 49.4 minutes in `eco-21` (router call
-  40.0 minutes, markers 403, 4 and 0) and 45.7 minutes in `eco-22` (router call 39.8 minutes, markers
-  415, 8 and 0, beside another run's placement and global route), over the target of about 30
-  minutes (release 1.1: 130). In `signoff-16` its router call took 31.4 minutes of it, because the router walks the whole die twice in
-  its incremental mode, each pass as long as routing the die from nothing, whatever is left to route
+  40.0 minutes, markers 403, 4 and 0) and 48.7 minutes in `signoff-20` (router call 41.1 minutes,
+  markers 415, 8 and 0), over the target of about 30 minutes (release 1.1: 130). In `signoff-16` its
+  router call took 31.4 minutes of it, because the router walks the whole die twice in its
+  incremental mode, each pass as long as routing the die from nothing, whatever is left to route
   (15.8 and 15.4 minutes in `signoff-16`, `runs/release_1_2.rst`). Two attempts have been made: the
   stock round itself, and probe `eco-p9`, which freed the wires of 1,531 neighbouring nets so that the
   first pass might end clean and left 1,417 markers instead of 71 (`runs/eco_route.rst`). The target
   needs a routed database that leaves the ECO nothing to route, or an ECO that ends clean after the
   router's first pass; before the ECO, base-8's routed database missed SS setup by 0.9 ps on two
   endpoints and had 5 slew violations, and its hold was positive everywhere.
-- Release 1.2, like releases 1.0 and 1.1, repeats one machine's result at the Makefile's thread counts;
+- Release 1.3, like releases 1.0 to 1.2, repeats one machine's result at the Makefile's thread counts;
   the same commit on another machine or at other thread counts has not been run to the end here. A
-  slower machine may take more than 3 h 19 min for `make signoff`. The candidate ran on a new machine of
-  the same kind, from an empty build folder, but with other RTL, so it repeats nothing of release 1.2.
+  slower machine may take more than the 4 h 30 min of `signoff-20` for `make signoff`.
 - 8x8 I_NxN reconstruction: the reported 214.9 and 219.8 cycles per MB were not reproduced from the
   report's description of the input (`runs/rtl_faults_1.rst`); the input that gave them is not at hand.
 - Verilator turns an unknown into a constant, so the macro models lay it over a word that turns one
@@ -231,7 +221,7 @@ Verilog, KLayout and Python 3.11.
 | `make slack-spread` | the same endpoints' setup and hold slack on the global route's estimate and on the routed extraction, from which the global-route repair's margins are set |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | the unit benches of each RTL unit |
-| `make signoff` | every stage to GDS, the whole sign-off run, the IR maps, the power comparison and the project's own checks with their bad inputs (from an empty build folder 2 h 35 min to the final GDS and 44 minutes of sign-off and checks in `signoff-16`; not in CI); `SIGNOFF_FLAGS=--record` writes the record row |
+| `make signoff` | every stage to GDS, the whole sign-off run, the IR maps, the power comparison and the project's own checks with their bad inputs (from an empty build folder 3 h 24 min to the final GDS, 15 minutes of it held, and 66 minutes of sign-off and checks in `signoff-20`; not in CI); `SIGNOFF_FLAGS=--record` writes the record row |
 
 `build/` holds everything that is built; it may be a link to a cache folder. A stage is redone when the
 content of its inputs changes.

@@ -83,3 +83,6 @@ Each run that decided something has a short record beside this table.
 | power-1 | commit 5a210f3, eco-21's final database with the final stage's 18 swaps | `signoff run --only power -D power_run=sustained`: the sustained stream (240 MBs) draws 60.76 mW, below the virus's 61.95 mW on the same database (1.020 times) | | | | | | | | | [base_9.rst](base_9.rst) |
 | eco-22 | commit 5a210f3, base-9's routed database | ECO stage in 45.7 min, one router call (markers 415, 8, 0), its slew buffer `wire23587` moved 18.1 um to the centre of its 80 loads; after the router call 0 slew violations, SS setup +6.5 ps; the final stage made no threshold swap | +6.5 | 0 | met | +8.1 at FF | | 0 | | | [base_9.rst](base_9.rst) |
 | signoff-19 | commit 5a210f3, eco-22's final database | `signoff run`: SIGNOFF FAIL, 27 checks pass, 6 not applicable; electrical fails only on its stale pending row (no slew or capacitance item over, worst slew 0.3056 ns), record fails against release 1.2's row (wire length); IR VDD 1.74%, VSS 1.27%, 61.95 mW | +6.5 | 0 | met | +8.1 at FF | 0 | 0 routing violations, 0 judged deck markers | 97,530 placed | | [base_9.rst](base_9.rst) |
+| signoff-20 | fresh clone of commit 5a210f3 (56975fb pulled in during global route), empty build folder | `make signoff SIGNOFF_FLAGS=--record`: every stage (markers 25,383 to 0 in routing, 415, 8, 0 in the ECO), SIGNOFF PASS, 28 checks pass, 6 not applicable, record written; every project check passes (power 1.020 times the sustained run, IR without the hot-spot section VDD 1.85%, VSS 1.61%); final DEF, netlist and GDS equal eco-22's | +6.5 | 0 | met | +8.1 at FF | 0 | 0 routing violations, 0 judged deck markers | 97,530 placed | 52.92% | [release_1_3.rst](release_1_3.rst) |
+| signoff-21 | the same checkout and database | `signoff run --release`: SIGNOFF PASS, 29 checks pass, 5 not applicable; record compared, 20 of 20 items equal (36 min) | +6.5 | 0 | met | +8.1 at FF | 0 | 0 routing violations, 0 judged deck markers | 97,530 placed | | [release_1_3.rst](release_1_3.rst) |
+| views-6 | the same checkout and database (`make views NUM_CORES=4`) | 11 views in 14.1 minutes, each Liberty model in a session of its own; the four SDC views give the block's port slack within 0.005 ps (largest difference 0.000977 ps), and the bad view fails on `dma_out` setup | | | | | | | | | [release_1_3.rst](release_1_3.rst) |
