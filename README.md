@@ -162,6 +162,9 @@ router call; `eco-21`'s database, with the slew buffer beside its driver, read -
   the plan's channel rule does not provide for. Release 1.1 turns the upper buffer R180 instead. The
   two then stand 0.024 um apart, less than one M4 track, because `place_macro` puts their pins on M4
   tracks, and the floorplan check counts that as abutment.
+- The virus draws only 1.020 times the sustained run's power in release 1.3 (61.95 against 60.76 mW,
+  `signoff-20`), down from 1.030 in release 1.2, since the sustained stream now has an encoder's
+  statistics and keeps the engine busier.
 - The power virus of record is the tuned stream of release 1.0. The stream that follows the
   specification's recipe as written draws less (57.54 against 60.40 mW) and drops less (VDD 1.69%
   against 1.72%) on release 1.1's database (`runs/virus_tuning.rst`).
