@@ -36,7 +36,8 @@ First review
        are budgeted by their separate means.
      - serious
      - The budget is the mean of the larger of parsing MB *n* and reconstructing MB *n* - 1;
-       reconstruction is held to 200 cycles per MB, parsing to 1.6 cycles a bit.
+       reconstruction is held to 200 cycles per MB, parsing to 1.8 cycles a bit (371 cycles
+       at 206 bits).
      - ``sustained`` (figure ``cycles_per_mb``), ``modes`` (8x8 reconstruction)
    * - R4
      - A registered ``out_ready`` sends a word twice, or loses one, when ready changes.

@@ -174,4 +174,5 @@ What this run does not cover
 The macros are black boxes taken as their LEF pins in DRC and LVS, and their timing and power rest on
 typical-only views; 7 of 42,692 compare points of the RTL comparison rest on random simulation. The
 release repeats one machine's result at the Makefile's thread counts. The reported 8x8 reconstruction
-figures of 214.9 and 219.8 cycles per MB stay unexplained.
+figures of 214.9 and 219.8 cycles per MB were later withdrawn by their report, whose stream carried
+residual (``runs/rtl_faults_1.rst``).

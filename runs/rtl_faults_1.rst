@@ -108,8 +108,10 @@ Both checks fail on a bad input: a two-lane build gives 320, and a deliberately 
 (top level) and 356 and 212 (unit bench). They stay in the bench. A predictor that filters the 25
 reference samples in one cycle instead of ceil(25 / lanes) was built and measured (153.0 and 146.0
 cycles per MB, about 1,200 cells more) and not adopted, since no budget was missed and the utilization
-has 0.08 points left in its band. The 214.9 and 219.8 figures were not reproduced; the input that gave
-them is not at hand.
+has 0.08 points left in its band. The 214.9 and 219.8 figures were not reproduced here, and the report
+was later withdrawn: its stream's MBs carried residual (a random ``coded_block_pattern`` and one or two
+levels at random scan positions in each coded 8x8 block), so parsing, not reconstruction, set the pace
+of many of them.
 
 Not run
 -------

@@ -75,7 +75,7 @@ Each run that decided something has a short record beside this table.
 | signoff-17 | commit f27094e, the same database | `signoff run --release`: SIGNOFF PASS, 29 checks pass, 5 not applicable; record compared, 20 of 20 items equal (30 min beside views-5) | +11.5 | 0 | met | +8.0 at FF | 0 | 0 routing violations, 0 judged deck markers | 93,470 final | | [release_1_2.rst](release_1_2.rst) |
 | views-5 | commit f27094e, the same database (`make views NUM_CORES=4`) | 11 views in 14.6 minutes; the four SDC views give the block's port slack within 0.005 ps (largest difference 0.000977 ps), and the bad view fails on `dma_out` setup | | | | | | | | | [release_1_2.rst](release_1_2.rst) |
 | eco-p9 | signoff-16's routed database and extraction, `flow/eco.tcl` with the signal nets of every cell within 1 um of a changed cell freed too (scratch checkout) | 1,610 nets without wires against 79; the router's first pass took 17.3 min and left 1,417 markers against 71, so the call could not stop after it; stopped after pass 0; the flow keeps the stock round | | | | | | 1,417 after pass 0 | | | [eco_route.rst](eco_route.rst) |
-| rtl-faults-1 | commits 75451a0 (release 1.2's RTL), 73bee64 and 62a7ac0; Verilator builds of the bench and the unit benches | stalled coefficient word: with the non-holding macro models 12 of 12 bench runs and 9 of 13 residual unit cases fail on release 1.2's RTL and pass with the capture register; sustained stream with an encoder's statistics: 416 cycles per MB with release 1.2's engine, 358 with the look-ahead; 8x8 I_NxN without residual: 172.4 and 152.9 cycles per MB (4 and 8 lanes), the reported 214.9 and 219.8 not reproduced | | | | | | | | | [rtl_faults_1.rst](rtl_faults_1.rst) |
+| rtl-faults-1 | commits 75451a0 (release 1.2's RTL), 73bee64 and 62a7ac0; Verilator builds of the bench and the unit benches | stalled coefficient word: with the non-holding macro models 12 of 12 bench runs and 9 of 13 residual unit cases fail on release 1.2's RTL and pass with the capture register; sustained stream with an encoder's statistics: 416 cycles per MB with release 1.2's engine, 358 with the look-ahead; 8x8 I_NxN without residual: 172.4 and 152.9 cycles per MB (4 and 8 lanes), the reported 214.9 and 219.8 not reproduced (report withdrawn later: its stream carried residual) | | | | | | | | | [rtl_faults_1.rst](rtl_faults_1.rst) |
 | base-9 | commit 62a7ac0, empty build folder on a new machine | detailed route, seven iterations to 0 markers (global route: SS -14.1 ps, FF hold +5.9 ps, 3,365 hold buffers) | -5.9 (routed extraction before the ECO) | -8.0 | met | +2.8 at FF | 0 | 25,383 after the first iteration, 0 at the end | 88,292 synthesized | 52.92% | [base_9.rst](base_9.rst) |
 | eco-21 | commit 62a7ac0, base-9's routed database | ECO stage in 49.4 min, one router call (markers 403, 4, 0), 3 slew buffers, 25 hold buffers, 36 threshold swaps, no clock buffer; setup after the router call -64.5 ps on `u_engine.context_q` behind its slew buffer `wire23587`, and 20 slew violations | -64.5 | -1,453.8 | met | +8.1 at FF | | 0 | | | [base_9.rst](base_9.rst) |
 | final-swap-1 | commit 89d364a, eco-21's database | final stage with threshold swaps made inside the final report's session: SS setup +6.4 ps, but the wires of the 18 swapped cells' nets were gone (sign-off: 54 nets open); sign-off stopped | +6.4 | 0 | met | +8.1 at FF | | 54 open nets | | | [base_9.rst](base_9.rst) |
