@@ -29,6 +29,7 @@ reported in release 1.2 (`runs/rtl_faults_1.rst`):
   take 1.5 cycles a bin. The sustained bench stream now has an encoder's statistics (240 MBs, 208.9
   bits and 1.11 bins a bit per MB), on which release 1.2's engine took 416 cycles per MB and this one
   takes 358, against 411.
+
 8x8 I_NxN MBs without residual take about 172 reconstruction cycles per MB with four lanes and 153
 with eight (run `rtl-faults-1`), within 200; the bench and the predictor's unit bench hold them to 200.
 
